@@ -1,0 +1,227 @@
+Dewpoint-SAG plan
+=================
+
+Dewpoint-SAG is the snoop response aggregator beside one directory slice of
+a 128-core server processor; the die carries 32 copies. It tracks up to 128
+snoop fan-outs at once, counts the cores' answers, stores any dirty line,
+reissues NACKed snoops after a backoff, escalates requests that are NACKed
+too often to reserved trackers, and returns one completion per request to
+the directory. The block is closed in ASAP7 at 850 MHz as four hardened
+tracker banks under a top level, with 18 SRAM macros, and then taken through
+two functional ECOs to revision B0.
+
+The ports and registers are specified in the interface document and the
+internal pipeline and protocols in the microarchitecture document. This
+document gives the levels, clocks, sizes, floorplan, power and timing
+budgets, and how each was derived.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - top level
+     - ``sag_top``
+     - one per directory slice
+   * - partition
+     - ``sag_bank``
+     - one master, instances ``u_bank0`` to ``u_bank3``
+   * - core clock
+     - ``clk``
+     - 1.176 ns (850 MHz) at SS, 0.63 V, 100 C
+   * - AHB-Lite clock
+     - ``hclk``
+     - 4.0 ns, asynchronous to ``clk``, reaches only ``sag_csr``
+   * - resets
+     - ``rst_n``, ``hresetn``
+     - active low, asserted asynchronously, released through synchronizers
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` runs ``clk`` and ``hclk`` at 10 ns from their own pins
+   * - setup and hold uncertainty
+     -
+     - 35 ps and 8 ps in every mode
+   * - on-chip variation
+     -
+     - 5% early and late on cells and nets, 10% on the SRAMs, whose Liberty is typical only
+
+Flops reset synchronously from the synchronized reset, because the kit's
+scan flop has no asynchronous reset. Only the two reset synchronizers reset
+asynchronously. Every register bank with an enable is clocked through a
+clock-gate wrapper whose test enable is ``scan_en``. In ``shift`` mode
+``scan_en`` and ``test_mode`` are held at 1 and the synchronizers are
+bypassed.
+
+Sizing
+------
+
+Each bank holds ``TRACKERS_PER_BANK`` trackers, two of them reserved. The
+parameter may be set from 24 to 32 to bring a bank nearest the planned
+22,000 cells; throughput does not depend on it, only occupancy does. The
+value is set in the package from the first synthesis of each level, and the
+counts are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per bank
+     - at the top
+     - use
+   * - line buffer
+     - ``fakeram7_64x256``
+     - 1
+     -
+     - two 256-bit beats per tracker
+   * - NACK masks
+     - ``fakeregfile_32x46``
+     - 3
+     -
+     - one 138-bit row per tracker, 128 used, bit-mask writes
+   * - header store
+     - ``fakeram7_128x64``
+     -
+     - 2
+     - one 128-bit word per tracker ID
+
+The four banks hold 16 macros and the top 2, 18 in all.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, taps included, over the core area
+less the macros' footprints, measured at the start of placement. A bank
+therefore needs
+
+   A = S / 0.46 + M
+
+where S is its synthesized standard-cell area and M = 1,862 um2 is its
+macros' area (one 33.25 x 46.8 um line buffer and three 6.08 x 16.8 um
+register files). At the planned S of about 2,500 um2, A is about
+7,300 um2, so a bank of w = 86 um by h = 85 um.
+
+The bank's signal pins sit on its east edge. The partition interface has
+333 inputs and 444 outputs, 777 pins, most of them the 256-bit DAT input,
+the 256-bit completion data and the 128-bit mask copy. An 85 um edge offers
+1,770 M4 tracks (0.048 um pitch) and 1,328 M6 tracks (0.064 um pitch);
+pins on every third track give about 1,030 places, which leaves room for
+the pin spacing rules.
+
+All wires of ``u_bank0`` run north and south in the hub strip beside the
+notch, on the vertical layers M3, M5 and M7. Their pitches (0.036, 0.048
+and 0.064 um) give 64 tracks per um, of which about 44 are free after the
+power straps and the usual 70% routing margin. 777 wires need 17.7 um of
+strip, and the top's own registers on the ``u_bank0`` paths are placed in
+the strip as well, so the strip width is set to s = 24 um. Where the strip
+is still short, M7 over ``u_bank1`` takes the rest. The continuation of the
+hub between the column and ``u_bank3`` is 2 s = 48 um wide and carries the
+wires of ``u_bank1`` and ``u_bank2``.
+
+The outline is an L in a box of
+
+   W = 2 (w + s) = 220 um,   H = 3 h + 24 um = 279 um
+
+with the notch, the northeast quarter of 110 um by 139.5 um, blocked on
+every layer. Three banks stand in a column along the west edge
+(``u_bank2`` south, ``u_bank1``, ``u_bank0`` north), unmirrored, with 12 um
+channels between them. ``u_bank3`` stands in the southeast corner, mirrored
+about the vertical axis, so that its pins face west into the hub. The band
+above ``u_bank3``, up to the notch's south edge, holds the header store and
+the retry queue. The completion merge is placed at the inner corner of the
+L, next to the completion pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - mesh RSP, DAT and SNP
+     - south edge, at the hub strip, and on M7 above ``u_bank3``
+   * - completion
+     - notch south edge
+   * - allocation
+     - notch west edge, near the inner corner
+   * - AHB-Lite, clocks, resets, scan
+     - west edge, in the channel between ``u_bank2`` and ``u_bank1``
+
+Inside a bank the line buffer stands against the east edge, between the
+DAT input pins and the completion output pins, since the 256-bit buses run
+between those pins and the macro. The three mask register files stand in a
+row along the south edge near the mask copy pins. The trackers fill the
+rest of the core between them.
+
+Power
+-----
+
+One supply, VDD and VSS. A bank has rails on M1 and M2 and straps on M5 and
+M6, with its supply pins on M6. The top has straps up to M7, joined to the
+banks' M6 pins and fed where its M7 straps cross the chip's M8 straps, taken
+at a 20 um pitch as the integration notes state. The 3% static drop per rail
+is shared as 1.5% inside a bank and 1.5% on the top, since the two add.
+Macro powers are 6 mW per 64x256, 3 mW per 128x64 and 1.5 mW per 32x46.
+
+Clocks
+------
+
+``clk`` enters on the west edge and is balanced over the top's registers,
+the two header macros and the four banks' clock pins, taking each bank's
+own insertion delay from its timing view. ``hclk`` reaches only the AHB
+side of ``sag_csr``. The only crossings are the settings and counter
+exchange of ``sag_csr`` and the two reset synchronizers, and each is
+bounded in the constraints.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``rsp_*``, ``dat_*``
+     - 470 ps
+     -
+   * - ``snp_*``
+     -
+     - 530 ps
+   * - ``alloc_*``, ``cpl_*``
+     - 420 ps
+     - 420 ps
+   * - AHB-Lite
+     - 2.0 ns of 4 ns
+     - 2.0 ns of 4 ns
+
+Port budgets count from the mean clock arrival at the registers. Every top
+port is registered right behind its pin, so the budgets leave at least
+700 ps for the wire from the pin to the first register.
+
+Inside the top, every path to or from a bank starts or ends at a register
+on both sides. The bank's port budgets are set so that the top's and the
+bank's halves add up to one period, with the wire across the hub counted on
+the top's side.
+
+Scan
+----
+
+Full scan, with chains that never mix clocks. Each bank has four chains;
+the top has three ``clk`` chains and one ``hclk`` chain, 20 in all. Flops are
+swapped for scan flops after the floorplan and stitched by location after a
+first global placement, and no chain ends on a synchronizer's first stage.
+
+ECOs
+----
+
+Both ECOs are made on the routed A0 database for revision B0, with the
+partitions and the clock tree frozen and at most 300 top-level cells added
+or moved. ECO 1 makes escalated retry entries win the pick over older
+normal ones, a term inside the one-cycle pick loop. ECO 2 stalls normal
+completions when one completion credit is left, keeping it for reserved
+trackers. A0 already has the escalated flag in every retry entry and
+separate normal and priority completion paths in every bank, so that
+neither ECO needs a new flop in a bank.
