@@ -369,12 +369,12 @@ before or after it, since RSP and DAT are separate channels. A request has
 at most one acknowledgement with data. A DAT beat is stored in the tracker's
 line buffer at its beat number.
 
-A NACK counts no response. It records the core in the tracker's NACK mask,
+Acknowledgements beyond the count are ignored. A NACK counts no response. It records the core in the tracker's NACK mask,
 increments the tracker's NACK count (saturating at 255) and marks the
 tracker for retry.
 
-RSP flits and DAT beats for a tracker that is not busy, or not present, a
-second acknowledgement with data, a third DAT beat and an RSP flit of kind 3
+RSP flits and DAT beats for a tracker that is not busy, not present, or
+already complete or moved, a second acknowledgement with data, a third DAT beat and an RSP flit of kind 3
 are dropped and counted in ``ERR_COUNT``.
 
 Completion
