@@ -497,7 +497,7 @@ phase, as AHB-Lite requires.
      - ``BACKOFF``
      - RW [7:0]
      - 16
-     - ``clk`` cycles from a retry entry's creation to its earliest pick
+     - ``clk`` cycles from a retry entry's creation to its earliest pick; 0 and 1 both give one cycle
    * - 0x0C
      - ``STATUS``
      - RO

@@ -86,12 +86,16 @@ module sag_bank_cpl
   logic               offer_any;
   logic [LOCAL_W-1:0] offer_index;
   logic               offer_load;
+  logic               offer_free;
   logic               offer_clk;
 
   assign offered       = retry_valid ? T'(1) << retry_tracker : '0;
   assign offer_request = active & marked & ~queued & ~offered;
   assign offer_taken   = retry_valid && retry_ready;
-  assign offer_load    = (!retry_valid || retry_ready) && offer_any;
+  assign offer_load    = offer_free && offer_any;
+
+  // an offer whose tracker completed is withdrawn, so that no entry outlives its completion
+  assign offer_free = !retry_valid || retry_ready || !active[retry_tracker];
 
   sag_round_robin #(.WIDTH(T)) u_offer_pick (
     .clk     (clk),
@@ -106,7 +110,7 @@ module sag_bank_cpl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
-    end else if (!retry_valid || retry_ready) begin
+    end else if (offer_free) begin
       retry_valid <= offer_any;
     end
   end
