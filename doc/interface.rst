@@ -366,7 +366,9 @@ Responses and data
 An acknowledgement or an acknowledgement with data counts one response. An
 acknowledgement with data also announces two DAT beats, which can arrive
 before or after it, since RSP and DAT are separate channels. A request has
-at most one acknowledgement with data. A DAT beat is stored in the tracker's
+at most one acknowledgement with data. Every core answers each snoop it
+receives with exactly one RSP flit; a second answer to one snoop is not
+detected and leaves the tracker's state undefined. A DAT beat is stored in the tracker's
 line buffer at its beat number.
 
 Acknowledgements beyond the count are ignored. A NACK counts no response. It records the core in the tracker's NACK mask,
@@ -596,6 +598,7 @@ Test ports
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode``
 high the reset synchronizers are bypassed so that the reset pins act
 directly. With ``scan_en`` high every register shifts along its chain and
-every clock gate is open. Each chain holds registers of one clock only.
+every clock gate is open, except the four flops of the two reset
+synchronizers, which reset asynchronously and are on no chain. Each chain holds registers of one clock only.
 Chains 0 to 15 run through the banks, four per bank, chains 16 to 18 hold
 the top's ``clk`` registers and chain 19 its ``hclk`` registers.
