@@ -1,0 +1,13 @@
+# synthesis, layout and simulation tools of this checkout
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION   := $(shell laypnr -version 2>/dev/null | head -1)
+
+SYNTH = gatesyn tools/synth.tcl
+PNR   = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# the summary lines of a synthesis log
+SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area|worst slack"
+
+# a trial route of a placed level, which changes nothing
+ROUTABILITY = $(PNR) tools/routability.tcl
