@@ -1,0 +1,145 @@
+THREADS ?= 6
+
+include tools/tools.mk
+include flow/settings.mk
+
+# kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))))
+SLOW_LIB_FILES = $(call corner_libs,SS)
+CORNER_CODE_slow = SS
+CORNER_CODE_typical = TT
+CORNER_CODE_fast = FF
+
+RTL_FILES ?= rtl/sag_pkg.sv $(filter-out rtl/sag_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# levels
+BANK_VIEWS = build/sag_bank/views
+BANK_MACROS = fakeram7_64x256 fakeregfile_32x46
+TOP_MACROS = fakeram7_128x64
+
+MACRO_LEFS_sag_bank = $(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_LIBS_sag_bank = $(BANK_MACROS:%=$(LIB_DIR)/%.lib)
+FLOORPLAN_SCRIPTS_sag_bank = flow/floorplan_bank.tcl flow/pdn_bank.tcl flow/pins_sag_bank.tcl flow/scan_swap.tcl
+IMAGE_RESOLUTION_sag_bank = 0.1
+
+MACRO_LEFS_sag_top = $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(BANK_VIEWS)/sag_bank.lef
+MACRO_LIBS_sag_top = $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_VIEWS)/sag_bank_slow.lib
+FLOORPLAN_SCRIPTS_sag_top = flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_sag_top.tcl flow/scan_swap.tcl
+IMAGE_RESOLUTION_sag_top = 0.25
+BLACKBOXES_sag_top = sag_bank
+UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib
+
+VIEWER = openroad -no_splash -threads $(THREADS) -exit
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
+	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT
+
+# A stage keeps a hash of its inputs' content and settings, and runs again only when that hash changes. Upstream
+# results are order-only prerequisites, so a stage that rebuilt them unchanged starts nothing downstream.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all sag_bank sag_top check check-sag_bank check-sag_top ci-place ci-floorplan-check clean FORCE \
+	$(foreach level,sag_bank sag_top,$(foreach stage,synth floorplan place,$(level)-$(stage))) sag_bank-views
+all: sag_bank sag_top
+
+sag_bank: build/sag_bank/place/layout.png build/sag_bank/place/routability.log sag_bank-views
+sag_top: build/sag_top/place/layout.png build/sag_top/place/routability.log
+
+# stages by name
+$(foreach level,sag_bank sag_top,$(eval $(level)-synth: build/$(level)/synth/$(level).v))
+$(foreach level,sag_bank sag_top,$(eval $(level)-floorplan: build/$(level)/floorplan/floorplan.odb))
+$(foreach level,sag_bank sag_top,$(eval $(level)-place: build/$(level)/place/place.odb))
+sag_bank-views: $(BANK_VIEWS)/done
+
+define level_rules
+# synthesis
+build/$(1)/synth/inputs.sha256: FORCE | $(UPSTREAM_$(1))
+	$$(call input_hash,$(RTL_FILES) $(UPSTREAM_$(1)) constraints/$(1).sdc tools/synth.tcl,\
+		$(DONT_USE) $(BLACKBOXES_$(1)) $(SYNTH_VERSION))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(1).sdc BLACKBOXES="$(BLACKBOXES_$(1))" \
+	$(SYNTH) $(1) $$(@D) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+	@$(SYNTH_SUMMARY) $$(@D)/synth.log
+
+# floorplan, power grid and scan swap
+build/$(1)/floorplan/inputs.sha256: FORCE | build/$(1)/synth/$(1).v
+	$$(call input_hash,build/$(1)/synth/$(1).v $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
+		$(FLOORPLAN_SCRIPTS_$(1)),$(UTILIZATION) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(MACRO_PIN_KEEPOUT) $(CHANNEL_WIDTH) \
+		$(HUB_STRIP_MIN) $(PNR_VERSION))
+
+build/$(1)/floorplan/floorplan.odb: build/$(1)/floorplan/inputs.sha256
+	NETLIST=build/$(1)/synth/$(1).v SDC_FILE=constraints/$(1).sdc OUT_DIR=$$(@D) LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	$(PNR) $(firstword $(FLOORPLAN_SCRIPTS_$(1))) > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; false)
+	@grep -E "^floorplan:|^scan:" $$(@D)/floorplan.log
+
+# global placement, scan stitching and the first repair
+build/$(1)/place/inputs.sha256: FORCE | build/$(1)/floorplan/floorplan.odb
+	$$(call input_hash,build/$(1)/floorplan/floorplan.def $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
+		flow/place.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
+		$($(1)_SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(PNR_VERSION))
+
+build/$(1)/place/place.odb: build/$(1)/place/inputs.sha256
+	LEVEL=$(1) IN_DB=build/$(1)/floorplan/floorplan.odb SDC_FILE=constraints/$(1).sdc OUT_DIR=$$(@D) \
+	LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SYNC_FIRST_STAGES="$(SYNC_FIRST_STAGES)" \
+	$(PNR) flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
+	@grep -E "^scan:" $$(@D)/place.log; cat $$(@D)/slack.rpt $$(@D)/flavors.rpt
+
+# trial route of the placement
+build/$(1)/place/routability.log: build/$(1)/place/place.odb
+	IN_DB=build/$(1)/place/place.odb OUT_DIR=$$(@D) LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) $(ROUTABILITY) > $$@ 2>&1 || (tail $$@; false)
+	@grep -E "^routability:|GRT-9041" $$@
+
+# layout and congestion pictures, drawn from the DEF
+build/$(1)/place/layout.png: build/$(1)/place/place.odb flow/image.tcl
+	IN_DEF=build/$(1)/place/place.def OUT_DIR=$(CURDIR)/build/$(1)/place LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/$(1)/place/image.log 2>&1 || (tail build/$(1)/place/image.log; false)
+endef
+$(foreach level,sag_bank sag_top,$(eval $(call level_rules,$(level))))
+
+# abstract and timing views of the placed bank, one corner a session
+$(BANK_VIEWS)/inputs.sha256: FORCE | build/sag_bank/place/place.odb
+	$(call input_hash,build/sag_bank/place/place.def constraints/sag_bank.sdc flow/read_libs.tcl flow/views.tcl,$(PNR_VERSION))
+
+$(BANK_VIEWS)/sag_bank_%.lib: $(BANK_VIEWS)/inputs.sha256
+	CORNER=$* IN_DB=build/sag_bank/place/place.odb SDC_FILE=constraints/sag_bank.sdc SDC_NO_DRIVER=1 OUT_DIR=$(@D) \
+	LIB_FILES="$(call corner_libs,$(CORNER_CODE_$*))" MACRO_LIB_FILES="$(MACRO_LIBS_sag_bank)" \
+	MACRO_LEFS="$(MACRO_LEFS_sag_bank)" $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail $(@D)/views_$*.log; false)
+
+$(BANK_VIEWS)/sag_bank.lef: $(BANK_VIEWS)/sag_bank_slow.lib
+$(BANK_VIEWS)/done: $(foreach corner,slow typical fast,$(BANK_VIEWS)/sag_bank_$(corner).lib)
+	touch $@
+
+# floorplan and scan targets of the placed levels
+CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS_sag_bank) $(MACRO_LEFS_sag_top)
+check: check-sag_bank check-sag_top
+define check_rule
+check-$(1): build/$(1)/place/place.odb
+	python3 flow/check_floorplan.py --level $(1) --floorplan build/$(1)/floorplan/floorplan.def \
+		--placed build/$(1)/place/place.def --settings flow/settings.mk --lef $(CHECK_LEFS) \
+		--first-stages '$(SYNC_FIRST_STAGES)'
+endef
+$(foreach level,sag_bank sag_top,$(eval $(call check_rule,$(level))))
+
+# landing checks: the bank through global placement and the top's netlist
+ci-place: sag_bank-place sag_top-synth
+ci-floorplan-check: check-sag_bank
+
+clean:
+	rm -rf build/sag_bank build/sag_top
+
+FORCE:

@@ -1,0 +1,77 @@
+{
+  "top": "sag_bank",
+  "files": [
+    "rtl/sag_pkg.sv",
+    "rtl/sag_icg.sv",
+    "rtl/sag_sync.sv",
+    "rtl/sag_reset_sync.sv",
+    "rtl/sag_line_ram.sv",
+    "rtl/sag_mask_rf.sv",
+    "rtl/sag_round_robin.sv",
+    "rtl/sag_tracker.sv",
+    "rtl/sag_nack_mask.sv",
+    "rtl/sag_line_buffer.sv",
+    "rtl/sag_bank_cpl.sv",
+    "rtl/sag_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sag_tb",
+    "files": [
+      "rtl/sag_header_ram.sv",
+      "rtl/sag_credit_return.sv",
+      "rtl/sag_mesh_in.sv",
+      "rtl/sag_alloc.sv",
+      "rtl/sag_header_store.sv",
+      "rtl/sag_retry.sv",
+      "rtl/sag_reissue.sv",
+      "rtl/sag_cpl_merge.sv",
+      "rtl/sag_csr.sv",
+      "rtl/sag_top.sv",
+      "tb/sag_ref_model.sv",
+      "tb/sag_ahb_master.sv",
+      "tb/sag_port_checks.sv",
+      "tb/sag_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sag_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sag_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,29 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails and straps
+# The M7 straps run over the banks too, and the chip's M8 straps feed them at their crossings.
+define_pdn_grid -name top -pins {M7}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's V6 cuts stand closer than the V6 spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# banks, joined from M7 to their M6 pins
+define_pdn_grid -name banks -macro -cells sag_bank
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# header macros, whose M4 supply bars the M5 straps cross
+define_pdn_grid -name headers -macro -cells fakeram7_128x64 -halo {2 2 2 2}
+add_pdn_connect -grid headers -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,66 @@
+# edges of the L and of the bank column, by query
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > 0 && $y > 0 && $x < [$die xMax] && $y < [$die yMax]} {
+        set notch_x [expr {$x / double($dbu)}]
+        set notch_y [expr {$y / double($dbu)}]
+    }
+}
+set column {}
+set corner_bank ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sag_bank"} continue
+    if {[$inst getOrient] eq "R0"} { lappend column [$inst getBBox] } else { set corner_bank [$inst getBBox] }
+}
+set column [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
+set hub_west [expr {[[lindex $column 0] xMax] / double($dbu)}]
+set hub_east [expr {[$corner_bank xMin] / double($dbu)}]
+set channel_south [expr {[[lindex $column 0] yMax] / double($dbu)}]
+set channel_north [expr {[[lindex $column 1] yMin] / double($dbu)}]
+
+# mesh on the south edge of the hub
+set_io_pin_constraint -pin_names [get_ports {rsp_* dat_* snp_*}] -region bottom:$hub_west-$hub_east
+
+# completion on the notch's south edge, allocation on its west edge near the inner corner
+# The pin placer keeps to the outer edges, so these are placed one by one in bus order, alternating between two
+# layers, on tracks. They are fixed, and place_pins leaves them.
+proc place_along {pattern layers start end fixed horizontal} {
+    set names [lmap port [get_ports $pattern] { get_full_name $port }]
+    set names [lsort -command {apply {{a b} {
+        regexp {^([^[]*)(?:\[(\d+)\])?$} $a -> base_a index_a
+        regexp {^([^[]*)(?:\[(\d+)\])?$} $b -> base_b index_b
+        if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+        expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}
+    }}} $names]
+    set step [expr {($end - $start) / double([llength $names])}]
+    set position [expr {$start + $step / 2}]
+    set i 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$i % 2}]]
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set pitch [expr {[$tech_layer getPitch] / double($::dbu)}]
+        set offset [expr {[$tech_layer getOffset] / double($::dbu)}]
+        set on_track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+        set thickness [expr {[$tech_layer getWidth] / double($::dbu)}]
+        if {$horizontal} {
+            place_pin -pin_name $name -layer $layer -location [list $on_track [expr {$fixed - 0.096}]] \
+                -pin_size [list $thickness 0.192]
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list [expr {$fixed - 0.096}] $on_track] \
+                -pin_size [list 0.192 $thickness]
+        }
+        set position [expr {$position + $step}]
+        incr i
+    }
+}
+place_along {cpl_*} {M5 M7} [expr {$notch_x + 2}] [expr {$width - 2}] $notch_y 1
+place_along {alloc_*} {M4 M6} [expr {$notch_y + 2}] [expr {$notch_y + 40}] $notch_x 0
+
+# AHB-Lite, clocks, resets and scan in the west channel between the two southern banks
+set_io_pin_constraint -pin_names [get_ports {h* clk rst_n scan_* test_mode}] -region left:$channel_south-$channel_north
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -notch_edges

@@ -1,0 +1,21 @@
+# synthesis
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
+
+# floorplan
+UTILIZATION = 0.46
+CORE_MARGIN = 1.08
+MACRO_HALO = 2
+MACRO_CHANNEL = 4
+MACRO_PIN_KEEPOUT = 4
+CHANNEL_WIDTH = 12
+HUB_STRIP_MIN = 23
+
+# scan
+SYNC_FIRST_STAGES = *_sync.stage1*
+sag_bank_SCAN_CHAINS = clk {0 1 2 3}
+sag_top_SCAN_CHAINS = clk {16 17 18} hclk {19}
+
+# placement
+PLACE_DENSITY = 0.60
+sag_bank_ROUTING_LAYERS = M2-M6
+sag_top_ROUTING_LAYERS = M2-M7
