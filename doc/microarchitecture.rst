@@ -179,6 +179,10 @@ The top writes the normal tracker's header to the reserved tracker's word
 of the header store after a ``REPLY_MOVE``, and reissues the copied bits
 with the reserved ID.
 
+A header store word holds header bits 31:0, the tag and the count in the
+low 128x64 macro and header bits 60:32 in the high one, so every reissue
+reads both macros.
+
 NACK mask write port
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -76,6 +76,8 @@ module sag_bank_cpl
   input  logic [LINE_BEAT_W-1:0]                      line_rdata
 );
 
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_SLICE  = LINE_BEAT_W / SELECT_COPIES;
   localparam int T = TRACKERS_PER_BANK;
   localparam logic [T-1:0] RESERVED_MASK = {{RESERVED_PER_BANK{1'b1}}, {NORMAL_PER_BANK{1'b0}}};
   localparam logic [LOCAL_W-1:0] FIRST_RESERVED = LOCAL_W'(NORMAL_PER_BANK);
@@ -402,6 +404,7 @@ module sag_bank_cpl
   logic                                   shown_valid;
   logic                                   shown_priority;
   logic                                   select;
+  logic [SELECT_COPIES-1:0]               data_select;
   logic [1:0]                             front_valid;
   logic [1:0]                             front_valid_next;
   logic [1:0]                             front_beat;
@@ -516,10 +519,12 @@ module sag_bank_cpl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select         <= 1'b0;
+      data_select    <= '0;
       shown_valid    <= 1'b0;
       shown_priority <= 1'b0;
     end else begin
       select         <= front_valid_next[1];
+      data_select    <= {SELECT_COPIES{front_valid_next[1]}};
       shown_valid    <= cpl_valid;
       shown_priority <= select;
     end
@@ -533,7 +538,11 @@ module sag_bank_cpl
   assign cpl_beat       = front_beat[select];
   assign cpl_last       = front_last[select];
   assign cpl_nack_count = header_nack_count_q[select];
-  assign cpl_data       = front_data[select];
+
+  // the select is kept in eight copies, each driving one slice of the data, to keep its fanout short
+  for (genvar slice = 0; slice < SELECT_COPIES; slice++) begin : g_data_slice
+    assign cpl_data[slice*SELECT_SLICE +: SELECT_SLICE] = front_data[data_select[slice]][slice*SELECT_SLICE +: SELECT_SLICE];
+  end
 
   // tracker release on the last beat
   assign cpl_free         = |release_set;

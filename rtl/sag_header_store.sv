@@ -24,6 +24,7 @@ module sag_header_store
   logic [TRACKER_W-1:0] address;
   logic [127:0]         wdata;
   logic [127:0]         rdata;
+  logic [WORD_W-1:0]    word;
   logic [WORD_W-1:0]    read_word;
 
   // port priority
@@ -45,15 +46,16 @@ module sag_header_store
   // The macros keep their read output across writes, so a copy writes back
   // the word that the last read left there.
   always_comb begin
-    wdata = '0;
     if (write_valid) begin
-      wdata[WORD_W-1:0] = write_word;
+      word = write_word;
     end else begin
-      wdata[WORD_W-1:0] = read_word;
+      word = read_word;
     end
   end
 
-  assign read_word   = rdata[WORD_W-1:0];
+  // header bits 31:0, tag and count in the low macro, header bits 60:32 in the high one
+  assign wdata       = {35'b0, word[HEADER_W-1:32], 12'b0, word[WORD_W-1:HEADER_W], word[31:0]};
+  assign read_word   = {rdata[51:32], rdata[92:64], rdata[31:0]};
   assign read_header = read_word[HEADER_W-1:0];
 
   sag_header_ram u_ram_low (

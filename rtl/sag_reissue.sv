@@ -56,6 +56,10 @@ module sag_reissue
   logic                       reply_moves;
   logic                       send;
   logic [CORE_W-1:0]          core;
+  logic [15:0]                group_any;
+  logic [15:0]                group_below;
+  logic [NUM_CORES-1:0]       below;
+  logic [NUM_CORES-1:0]       lowest;
   logic                       done;
   logic                       job_clk;
   logic                       reply_clk;
@@ -158,19 +162,33 @@ module sag_reissue
     if (reply_taken) begin
       mask <= reply_sends ? any_mask : '0;
     end else begin
-      mask <= mask & (mask - NUM_CORES'(1));
+      mask <= mask & ~lowest;
     end
   end
 
   // one flit per cycle, lowest core first
   assign send = replied && header_read && mask != '0 && credits != '0;
 
+  // lowest set core, by a prefix OR over groups of eight
+  assign group_below[0] = 1'b0;
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    assign group_any[g] = |mask[8*g +: 8];
+    if (g > 0) begin : g_carry
+      assign group_below[g] = group_below[g-1] | group_any[g-1];
+    end
+    assign below[8*g] = group_below[g];
+    for (genvar i = 1; i < 8; i++) begin : g_bit
+      assign below[8*g+i] = below[8*g+i-1] | mask[8*g+i-1];
+    end
+  end
+
+  assign lowest = mask & ~below;
+
   always_comb begin
     core = '0;
-    for (int c = NUM_CORES - 1; c >= 0; c--) begin
-      if (mask[c]) begin
-        core = CORE_W'(c);
-      end
+    for (int c = 0; c < NUM_CORES; c++) begin
+      core = core | (CORE_W'(c) & {CORE_W{lowest[c]}});
     end
   end
 

@@ -21,3 +21,12 @@ model = ["rtl/macro_models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+
+# partition interface: inputs come from top registers and outputs leave bank registers; the top keeps 55% of the
+# period before an input and 60% after an output, for the wire across the hub
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 55]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -26,3 +26,8 @@ model = ["rtl/macro_models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "sag_bank"
+lef = "build/sag_bank/views/sag_bank.lef"
+lib = { slow = "build/sag_bank/views/sag_bank_slow.lib", typical = "build/sag_bank/views/sag_bank_typical.lib", fast = "build/sag_bank/views/sag_bank_fast.lib" }
