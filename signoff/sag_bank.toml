@@ -1,4 +1,4 @@
-include = "signoff/sag_bank.limits.toml"
+include = ["signoff/sag_bank.limits.toml", "signoff/sag_bank_bench.toml"]
 design = "designs/sag_bank.json"
 
 [files]

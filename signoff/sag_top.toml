@@ -1,4 +1,4 @@
-include = "signoff/sag_top.limits.toml"
+include = ["signoff/sag_top.limits.toml", "signoff/sag_top_bench.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,1 @@
+# bench, coverage and mutants settings of the bank
