@@ -1,0 +1,98 @@
+set out $::env(OUT_DIR)
+set name "flat timing $::env(SIGNOFF_MODE) $::env(SIGNOFF_ROLE)"
+
+proc fail {reason} {
+    puts "$::name: FAIL ($reason)"
+    exit 1
+}
+
+# inputs
+set top_spef $::env(TOP_SPEF)
+set bank_spef $::env(BANK_SPEF)
+foreach file [list $::env(TOP_NETLIST) $::env(BANK_NETLIST) $top_spef $bank_spef $::env(SDC_FILE)] {
+    if {![file readable $file]} { fail "no file $file" }
+}
+
+# netlists, the banks kept as instances of the top
+source flow/read_libs.tcl
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier sag_top
+foreach instance $::env(BANK_INSTANCES) {
+    set cell [get_cells -quiet $instance]
+    if {[llength $cell] != 1 || ![string match sag_bank* [get_property $cell ref_name]]} { fail "no bank $instance in the top" }
+    if {[llength [get_cells -quiet $instance/*]] == 0} { fail "bank $instance is empty" }
+}
+
+# constraints
+# The port budgets count from the registers' mean clock arrival, which the constraints take from the built tree.
+set propagated [expr {$::env(CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $::env(SDC_FILE)
+if {$propagated} { set_propagated_clock [all_clocks] }
+
+# parasitics
+# The constraints come first, because a load set after the parasitics is timed wrongly until they are read again.
+# A file that leaves most drivers of its level bare belongs to another layout.
+proc unannotated {} {
+    report_parasitic_annotation -report_unannotated > $::out/annotation.rpt
+    set report [open $::out/annotation.rpt]
+    set names {}
+    while {[gets $report line] >= 0} {
+        if {[string match " *" $line]} { lappend names [string trim $line] }
+    }
+    close $report
+    return $names
+}
+
+# count of the bare drivers of one level
+proc bare_in {level names} {
+    if {$level ne "sag_top"} { return [llength [lsearch -all -glob $names $level/*]] }
+    set count 0
+    foreach name $names {
+        if {[lsearch -exact $::env(BANK_INSTANCES) [lindex [split $name /] 0]] < 0} { incr count }
+    }
+    return $count
+}
+
+set files [list sag_top $top_spef]
+foreach instance $::env(BANK_INSTANCES) { lappend files $instance $bank_spef }
+foreach {level file} $files {
+    set before [bare_in $level [unannotated]]
+    set path [expr {$level eq "sag_top" ? {} : [list -path $level]}]
+    if {[catch { read_spef {*}$path $file } message]} { fail "$file not read in $level: $message" }
+    if {2 * [bare_in $level [unannotated]] > $before} { fail "$file leaves most of $level without parasitics" }
+}
+
+# drivers whose nets have loads but no parasitics
+set missing 0
+foreach driver [unannotated] {
+    set pin [get_pins -quiet $driver]
+    set net [expr {$pin eq "" ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+        [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    if {[llength $loads] > 0} { incr missing }
+}
+
+# reports
+report_checks -path_delay max -group_path_count 5 -digits 3 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.rpt
+
+set figures {}
+set negative 0
+foreach {side check} {max setup min hold} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    if {$wns eq "" || ![string is double $wns] || ![string is double $tns]} { fail "no $check slack" }
+    if {$wns < 0} { set negative 1 }
+    lappend figures [format "%s WNS %.1f TNS %.1f" $check $wns $tns]
+}
+set summary "[join $figures {, }] ps"
+set report [open $out/slack.rpt w]
+puts $report $summary
+close $report
+
+if {$missing > 0} { fail "$summary, $missing loaded nets without parasitics, see $out/annotation.rpt" }
+if {$negative} { fail $summary }
+puts "$name: PASS ($summary)"
