@@ -60,13 +60,24 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=nack",
+      "+test=nack_race",
+      "+test=escalation",
+      "+test=core_reset",
+      "+test=sender_ready",
+      "+test=ahb_reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "tb/sag_ref_model.sv",
   "macros": [
+    "sag_bank",
     "fakeram7_64x256",
     "fakeregfile_32x46",
     "fakeram7_128x64"

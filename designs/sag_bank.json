@@ -49,7 +49,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=nack",
+      "+test=nack_race",
+      "+test=escalation",
+      "+test=core_reset",
+      "+test=sender_ready",
+      "+test=ahb_reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "seconds": 40
   },

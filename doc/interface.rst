@@ -574,8 +574,12 @@ block returns its RSP and DAT credits from the first cycle after it leaves
 reset in which the matching ``*_sender_ready`` is high. No port takes a
 transfer while the logic behind it is in reset: allocations wait for
 ``alloc_ready``, flits wait for credits, and AHB transfers during
-``hresetn`` are not taken. The first AHB transfer after ``hresetn`` rises is
-taken normally. A core reset in the middle of traffic drops every request in
+``hresetn`` are not taken. The AHB slave leaves reset two ``hclk`` cycles
+after ``hresetn`` rises, once its synchronizer has passed the release. A
+transfer whose address phase is sampled at the first or second rising edge
+of ``hclk`` after ``hresetn`` rises is ignored, as during the reset, and a
+read of it returns undefined data. The transfer sampled at the third edge
+is the first that is taken, and it is taken normally. A core reset in the middle of traffic drops every request in
 flight, so the mesh and the directory must be reset with it (see the
 integration notes).
 
