@@ -53,8 +53,8 @@
     "top": "sag_tb",
     "files": [
       "tb/sag_ref_model.sv",
-      "tb/sag_ahb_master.sv",
       "tb/sag_port_checks.sv",
+      "tb/sag_ahb_master.sv",
       "tb/sag_tb.sv"
     ],
     "inc": [],
@@ -72,7 +72,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "seconds": 40
+    "seconds": 10,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/sag_ref_model.sv",

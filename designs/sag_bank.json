@@ -41,8 +41,8 @@
       "rtl/sag_csr.sv",
       "rtl/sag_top.sv",
       "tb/sag_ref_model.sv",
-      "tb/sag_ahb_master.sv",
       "tb/sag_port_checks.sv",
+      "tb/sag_ahb_master.sv",
       "tb/sag_tb.sv"
     ],
     "inc": [],
@@ -61,7 +61,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "seconds": 40
+    "seconds": 10,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/sag_ref_model.sv",

@@ -367,8 +367,9 @@ An acknowledgement or an acknowledgement with data counts one response. An
 acknowledgement with data also announces two DAT beats, which can arrive
 before or after it, since RSP and DAT are separate channels. A request has
 at most one acknowledgement with data. Every core answers each snoop it
-receives with exactly one RSP flit; a second answer to one snoop is not
-detected and leaves the tracker's state undefined. A DAT beat is stored in the tracker's
+receives with exactly one RSP flit; a second answer to one snoop, or an
+answer from a core that was not snooped, is not detected and leaves the
+tracker's state undefined. A DAT beat is stored in the tracker's
 line buffer at its beat number.
 
 Acknowledgements beyond the count are ignored. A NACK counts no response. It records the core in the tracker's NACK mask,
