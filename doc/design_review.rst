@@ -20,7 +20,7 @@ the testbench run, model or flow run that covers each one.
      - high
      - Credit counters preset to the buffer depth lose credits when the core alone is reset in mid-traffic, and a flit can arrive between the pin's release and the synchronized release.
      - Every sender's count starts at zero and each receiver returns its depth, one credit a cycle, only after its own synchronized reset; both ends of a channel are reset together.
-     - run ``test=reset_core``, with assertions that no flit is sent without a credit and that the counts agree afterwards
+     - run ``test=core_reset``, with assertions that no flit is sent without a credit and that the counts agree afterwards
    * - R2
      - high
      - Four banks hand over one NACKed tracker a cycle each, so 33 trackers NACKed within a backoff find no 33rd queue entry and one is never retried; a second NACK of a queued tracker asks for a second entry.
@@ -30,17 +30,17 @@ the testbench run, model or flow run that covers each one.
      - high
      - A NACK for tracker T between the read of T's mask row and its clear is erased or dropped, so the core is never snooped again and T never completes.
      - Clear only the bits read, with a bit mask equal to the copy, before the first reissued flit; merge a same-cycle NACK into that write.
-     - run ``test=nack_window`` (second NACK swept over every cycle around the pick); retry pipeline model
+     - run ``test=nack_race`` (second NACK swept over every cycle around the pick); retry pipeline model
    * - R4
      - high
      - A move copied the mask row to the reserved tracker while only the normal row was cleared, so answered cores were snooped again and the completion left early.
      - The reserved row starts empty; the moving pick reissues the normal row's bits under the reserved ID and clears the normal row.
-     - run ``test=escalate`` (threshold 1, a core that NACKs again after the move); message model
+     - run ``test=escalation`` (threshold 1, a core that NACKs again after the move); message model
    * - R5
      - high
      - An acknowledgement with data can precede its beats; a move between them released the normal ID and the beats landed in the next request.
      - A move also waits until the DAT beats received equal twice the acknowledgements with data.
-     - run ``test=escalate`` (beats delayed across a move); message model with RSP and DAT unordered
+     - run ``test=escalation`` (beats delayed across a move); message model with RSP and DAT unordered
    * - R6
      - medium
      - A reserved tracker that inherits a NACK count past the threshold moves again, and the directory sees a moved completion for an ID it never allocated.
@@ -50,7 +50,7 @@ the testbench run, model or flow run that covers each one.
      - medium
      - Two cores NACKing out of phase keep one snoop outstanding at every pick, so the request never escalates.
      - Past the threshold with a reserved tracker free, a pick sends nothing until the request is quiet, then moves; this waits one round trip at most.
-     - run ``test=escalate`` (two cores NACKing alternately); message model
+     - run ``test=escalation`` (two cores NACKing alternately); message model
    * - R8
      - medium
      - The latency table started at the port register, which gave three spare cycles and a latency of 11.
@@ -70,29 +70,29 @@ the testbench run, model or flow run that covers each one.
      - high
      - Initial credits returned before the sender has left its own reset are lost, since the two ends release through separate synchronizers.
      - Each credit channel has a registered ``*_sender_ready`` from the sender; the receiver returns credits only while it is high.
-     - run ``test=sender_lag`` (sender ready 0 to 10 cycles after the block's release)
+     - run ``test=sender_ready`` (sender ready 0 to 10 cycles after the block's release)
    * - S2
      - high
      - A NACK that arrives while a reissue is under way sets its mask bit but, if the retry mark were cleared with the mask bits, the tracker would never be offered again.
      - The retry mark is cleared in the cycle of the mask read and set again by any NACK not in the read; a pick that reads an empty row sends nothing.
-     - run ``test=nack_window``; retry pipeline model
+     - run ``test=nack_race``; retry pipeline model
    * - S3
      - high
      - With ECO 2, a normal completion held in a bank's single output register blocks a reserved tracker's completion, and the last credit is never used.
      - Each bank has separate normal and priority holding sets on a shared display; moved completions and reserved trackers' completions travel as priority, so the moved one stays ahead of the done one.
-     - run ``test=escalate`` checks moved-before-done; ECO 2 itself is not built yet and its test is planned with it
+     - run ``test=escalation`` checks moved-before-done; ECO 2 itself is not built yet and its test is planned with it
    * - S4
      - high
      - The completion header did not say whether the line data is valid.
      - Status codes done with data (two beats), done without data (one beat) and moved (one beat).
-     - runs ``test=escalate`` and ``test=random`` check status and beat count against the model
+     - runs ``test=escalation`` and ``test=random`` check status and beat count against the model
    * - S5
      - high
      - The tracker ID of an escalated request's final completion was contradictory.
      - It carries the reserved ID and ``escalated``; the directory matches it by tag and frees no tracker ID for it.
-     - run ``test=escalate``
+     - run ``test=escalation``
    * - S6
      - high
      - With one credit per beat, ECO 2 could stop a completion halfway through its line.
      - One completion credit covers a whole completion of one or two beats and is spent at beat 0; the ECO 2 check applies only before beat 0.
-     - runs ``test=escalate`` and ``test=workload`` (credit accounting assertions); the ECO 2 check is planned with the ECO
+     - runs ``test=escalation`` and ``test=workload`` (credit accounting assertions); the ECO 2 check is planned with the ECO
