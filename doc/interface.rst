@@ -385,7 +385,10 @@ Completion
 
 A busy tracker completes once its acknowledgements equal its count and its
 DAT beats equal twice its acknowledgements with data. A count of zero
-completes at once. The completion is done with data if the request had an
+completes at once. The count must equal the number of cores snooped. If it
+is lower, the request completes when the count is reached and any retry
+of it is cancelled; answers and NACK bits that are left over then belong to
+no request, and their effect on the tracker's next request is undefined. The completion is done with data if the request had an
 acknowledgement with data, else done without data. The tracker is free
 again once the last beat of its completion is sent. The directory must not
 allocate a tracker before it has received the completion that frees it.

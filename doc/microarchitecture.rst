@@ -127,8 +127,8 @@ selection between two bank registers by a registered select.
      - the beat displayed in the previous cycle was taken
    * - ``error``
      - out
-     - 1
-     - one dropped allocation, flit or beat this cycle
+     - 2
+     - number of allocations, flits and beats dropped this cycle, 0 to 3
 
 Retry offers
 ~~~~~~~~~~~~

@@ -53,7 +53,7 @@ module sag_bank
   output logic [LINE_BEAT_W-1:0]      cpl_data,
   input  logic                        cpl_ack,
 
-  output logic                        error
+  output logic [1:0]                  error
 );
 
   localparam int T = TRACKERS_PER_BANK;

@@ -23,7 +23,7 @@ module sag_csr
   input  logic                 snp_event,
   input  logic                 move_event,
   input  logic                 esc_event,
-  input  logic [NUM_BANKS-1:0] error_event,
+  input  logic [NUM_BANKS-1:0][1:0] error_event,
 
   output logic [7:0]           esc_threshold,
   output logic [7:0]           backoff
@@ -67,8 +67,8 @@ module sag_csr
   logic                     core_turn;
   logic                     core_running;
   logic [COUNTERS-1:0]      event_hit;
-  logic [NUM_BANKS-1:0]     error_hit;
-  logic [2:0]               error_sum;
+  logic [NUM_BANKS-1:0][1:0] error_hit;
+  logic [3:0]               error_sum;
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][31:0] snapshot;
   logic                     settings_clk;
@@ -287,13 +287,13 @@ module sag_csr
   always_comb begin
     error_sum = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      error_sum = error_sum + 3'(error_hit[b]);
+      error_sum = error_sum + 4'(error_hit[b]);
     end
   end
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     logic        counter_clk;
-    logic [2:0]  step;
+    logic [3:0]  step;
     logic [31:0] count_q;
 
     sag_icg u_icg (
@@ -303,7 +303,7 @@ module sag_csr
       .gated_clk   (counter_clk)
     );
 
-    assign step = n == ERR ? error_sum : 3'd1;
+    assign step = n == ERR ? error_sum : 4'd1;
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin

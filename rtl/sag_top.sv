@@ -54,7 +54,7 @@ module sag_top
 
   logic [NUM_BANKS-1:0][BANK_SCAN_CHAINS-1:0] bank_scan_out;
   logic [NUM_BANKS-1:0]                  init_done;
-  logic [NUM_BANKS-1:0]                  bank_error;
+  logic [NUM_BANKS-1:0][1:0]             bank_error;
   logic [7:0]                            esc_threshold;
   logic [7:0]                            backoff;
 

@@ -30,7 +30,7 @@ module sag_tracker
   output logic                                        dat_write,
   output logic [LOCAL_W:0]                            dat_row,
 
-  output logic                                        error,
+  output logic [1:0]                                  error,
 
   input  logic                                        pick_valid,
   input  logic [LOCAL_W-1:0]                          pick_tracker,
@@ -337,29 +337,20 @@ module sag_tracker
   assign dat_write    = |dat_hit;
   assign dat_row      = {dat_tracker_q, dat_beat_q};
 
-  // dropped events, one error pulse each
+  // dropped events, counted per cycle
   logic       alloc_error;
   logic       rsp_error;
   logic       dat_error;
-  logic [1:0] error_add;
-  logic [3:0] error_backlog;
-  logic [4:0] error_sum;
-  logic       error_next;
 
   assign alloc_error = alloc_valid_q && !(|alloc_hit);
   assign rsp_error   = rsp_valid_q && !rsp_taken;
   assign dat_error   = dat_valid_q && !dat_write;
-  assign error_add   = 2'(alloc_error) + 2'(rsp_error) + 2'(dat_error);
-  assign error_next  = error_backlog != '0 || error_add != '0;
-  assign error_sum   = 5'(error_backlog) + 5'(error_add) - 5'(error_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_backlog <= '0;
-      error         <= 1'b0;
+      error <= '0;
     end else begin
-      error_backlog <= error_sum[4] ? '1 : error_sum[3:0];
-      error         <= error_next;
+      error <= 2'(alloc_error) + 2'(rsp_error) + 2'(dat_error);
     end
   end
 

@@ -92,6 +92,28 @@ module sag_ahb_master (
     transfers += 2;
   endtask
 
+  // back-to-back word transfers, address phases at the next edges in turn; data holds every read's result
+  task automatic pipeline(input bit writes [$], input logic [7:0] addrs [$], input logic [31:0] wdata [$],
+                          output logic [31:0] rdata [$]);
+    rdata.delete();
+    @(posedge hclk);
+    address_phase(addrs[0], writes[0], 3'd2);
+    for (int i = 0; i < addrs.size(); i++) begin
+      @(posedge hclk);
+      if (i + 1 < addrs.size())
+        address_phase(addrs[i + 1], writes[i + 1], 3'd2);
+      else
+        bus_idle();
+      hwdata_d <= writes[i] ? wdata[i] : 32'h0;
+      if (i > 0)
+        rdata.push_back(hrdata);
+    end
+    @(posedge hclk);
+    rdata.push_back(hrdata);
+    hwdata_d <= 32'h0;
+    transfers += addrs.size();
+  endtask
+
   // back-to-back reads of one address, one result per hclk cycle
   task automatic read_stream(input logic [7:0] addr, input int count, output logic [31:0] data [$]);
     data.delete();

@@ -44,6 +44,7 @@ package sag_ref_model;
     int                     nacks_given = 0;
     bit                     expect_drop = 0;
     int                     strays = 0;
+    int                     late_answer_at = 0;
 
     // what the block has been told
     bit                     allocated = 0;
@@ -83,6 +84,7 @@ package sag_ref_model;
       first_nack_cycle = -1;
       first_snp_cycle = -1;
       reissue_delay = -1;
+      late_answer_at = -1;
       foreach (reply_at[i])
         reply_at[i] = -1;
     endfunction
@@ -205,7 +207,7 @@ package sag_ref_model;
       end
       r.last_input_cycle = cycle;
 
-      // a NACK from a core outside the fan-out answers no snoop
+      // a NACK from a core snooped beyond the count
       if (kind == 2 && r.strays > 0)
         r.strays--;
       else if (id == r.normal_id)

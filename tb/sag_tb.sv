@@ -14,6 +14,7 @@ module sag_tb;
   logic hclk = 0;
   logic rst_n = 1;
   logic hresetn = 1;
+  logic test_mode = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -91,7 +92,7 @@ module sag_tb;
     .hclk             (hclk),
     .hresetn          (hresetn),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          ('0),
     .scan_out         (scan_out),
     .rsp_valid        (rsp_valid),
@@ -512,7 +513,11 @@ module sag_tb;
     snp_seen++;
     last_snp_seen = c;
     snp_return_q.push_back(c + range(snp_return_min, snp_return_max));
-    if (!r.done)
+
+    // the answer lands after the completion, when the block must drop it
+    if (r.late_answer_at >= 0)
+      push_rsp(id, core, REPLY_NACK, r.late_answer_at > c ? r.late_answer_at : c + 2, 1);
+    else if (!r.done)
       schedule_reply(r, core, id, c, reply_time(r, core, c, 1));
   endfunction
 
@@ -1239,6 +1244,20 @@ module sag_tb;
     if (r.moved || r.nacks != 6)
       fail($sformatf("%s at THRESHOLD 255: moved %0d with %0d NACKs", r.name(), r.moved, r.nacks));
     strict_groups = 0;
+
+    // forty NACKs of one request saturate the attempt field at 31
+    t0 = cyc + 10;
+    r = make_request(2, 40);
+    foreach (r.cores[i]) begin
+      r.script[r.cores[i]].push_back(REPLY_NACK);
+      r.script[r.cores[i]].push_back(REPLY_ACK);
+      r.reply_at[r.cores[i]] = t0;
+    end
+    send(r);
+    wait_done(r, 3000, "attempt saturation");
+    if (r.nacks != 40 || r.reissues != 40)
+      fail($sformatf("%s: %0d NACKs and %0d reissues, expected 40 of each", r.name(), r.nacks, r.reissues));
+
     write_setting(CSR_THRESHOLD, 4);
     write_setting(CSR_BACKOFF, 16);
     wait_idle(1000, "nack");
@@ -1286,7 +1305,8 @@ module sag_tb;
     end
     pick_gap = 0;
 
-    // a completion meets its own retry entry, left by a NACK from a core outside the fan-out
+    // a completion meets its own retry entry: core 30 is snooped beyond the count of two and NACKs, and the
+    // acknowledgements of cores 5 and 6 complete the request before, at or after the pick
     late_picks = 0;
     for (int k = 0; k <= l24 + 8; k++) begin
       t0 = cyc + 12;
@@ -1294,7 +1314,7 @@ module sag_tb;
       t.reply_at[5] = t0 + 1;
       t.reply_at[6] = t0 + k;
       t.strays = 1;
-      t.script[30].push_back(REPLY_NONE);
+      t.late_answer_at = t0 + k + 16;
       send(t);
       push_rsp(t.normal_id, 30, 2, t0);
       wait_done(t, 2000, $sformatf("completion at offset %0d from its retry", k));
@@ -1302,7 +1322,8 @@ module sag_tb;
       if (t.reissues > 0)
         late_picks++;
 
-      // the specification leaves open whether such a NACK bit outlives the request, so this stays optional
+      // an answer from a core that was not snooped leaves the tracker undefined, and whether the NACK bit of a
+      // core beyond the count outlives the request is not specified, so this check is not in the listed runs
       if ($test$plusargs("stale_mask")) begin
         u = make_request_on(k % NUM_BANKS, '{7}, int'(t.normal_id));
         u.script[7].push_back(REPLY_NACK);
@@ -1601,28 +1622,47 @@ module sag_tb;
     check_counters("sender ready", 1);
   endtask
 
-  // hresetn for its minimum length; a write inside it, and a transfer in the first cycle after it
+  // hresetn for its minimum length with a write inside it, then transfers at the first three edges after it;
+  // the first two are ignored, so their THRESHOLD writes must not land, and the third is taken
   task automatic ahb_reset(int first, logic [31:0] value, output logic [31:0] result);
     real delta;
+    bit writes [$];
+    logic [7:0] addrs [$];
+    logic [31:0] wdata [$];
+    logic [31:0] rdata [$];
     delta = 0.3 + range(0, 30) / 10.0;
     @(posedge hclk);
     #(delta);
     hresetn = 0;
     u_ahb.write(CSR_THRESHOLD, 32'd9);
+    writes = '{1, 1};
+    addrs = '{CSR_THRESHOLD, CSR_THRESHOLD};
+    wdata = '{32'h31, 32'h32};
+    case (first)
+      0: begin
+        writes.push_back(0);
+        addrs.push_back(CSR_THRESHOLD);
+      end
+      1: begin
+        writes.push_back(1);
+        addrs.push_back(CSR_BACKOFF);
+      end
+      default: begin
+        writes.push_back(0);
+        addrs.push_back(CSR_CPL_CNT);
+      end
+    endcase
+    wdata.push_back(value);
     fork
       begin
         @(posedge hclk);
         #(delta);
         hresetn = 1;
       end
-      begin
-        case (first)
-          0: u_ahb.read(CSR_THRESHOLD, result);
-          1: u_ahb.write(CSR_BACKOFF, value);
-          default: u_ahb.read(CSR_CPL_CNT, result);
-        endcase
-      end
+      u_ahb.pipeline(writes, addrs, wdata, rdata);
     join
+    result = rdata[2];
+    expect_register(CSR_THRESHOLD, 32'(THRESHOLD_DEFAULT), "THRESHOLD after writes at the first two edges after hresetn");
   endtask
 
   task automatic test_ahb_reset();
@@ -1645,14 +1685,14 @@ module sag_tb;
     clocks(200);
     ahb_reset(0, 0, value);
     if (value !== 32'(THRESHOLD_DEFAULT))
-      fail($sformatf("THRESHOLD read in the first cycle after hresetn: %08h", value));
+      fail($sformatf("THRESHOLD read at the third edge after hresetn: %08h", value));
     expect_register(CSR_THRESHOLD, 32'(THRESHOLD_DEFAULT), "THRESHOLD after hresetn");
     expect_register(CSR_BACKOFF, 32'(BACKOFF_DEFAULT), "BACKOFF after hresetn");
     hclocks(20);
     model.threshold = THRESHOLD_DEFAULT;
     clocks(200);
     ahb_reset(1, 32'd30, value);
-    expect_register(CSR_BACKOFF, 32'd30, "BACKOFF written in the first cycle after hresetn");
+    expect_register(CSR_BACKOFF, 32'd30, "BACKOFF written at the third edge after hresetn");
     clocks(200);
     random_on = 0;
     wait_idle(8000, "traffic across hresetn");
@@ -1666,7 +1706,7 @@ module sag_tb;
     ahb_reset(2, 0, value);
     release_at = cyc;
     if (value != 0 && value != 32'(model.cpl_count))
-      fail($sformatf("CPL_COUNT read in the first cycle after hresetn: %0d, expected 0 or %0d", value, model.cpl_count));
+      fail($sformatf("CPL_COUNT read at the third edge after hresetn: %0d, expected 0 or %0d", value, model.cpl_count));
     probe_backoff(2, release_at + int'(16.0 * hclk_period / clk_period) + 2, latency);
     if (latency != l16)
       fail($sformatf("16 hclk cycles after hresetn the reissue takes %0d cycles, %0d at BACKOFF 16", latency, l16));
@@ -1769,6 +1809,8 @@ module sag_tb;
     sag_request r;
     sag_request busy;
     int idle_id;
+    longint errors;
+    sag_request sweep [$];
     int t0;
     int start;
     logic [31:0] value;
@@ -1911,9 +1953,58 @@ module sag_tb;
              model.move_count, model.esc_groups);
     if (model.err_count != 11)
       fail($sformatf("the reference model counted %0d protocol errors, the test made 11", model.err_count));
+
     check_counters("registers", 1);
     write_setting(CSR_THRESHOLD, 4);
     write_setting(CSR_BACKOFF, 16);
+
+    // a second acknowledgement with data on every normal tracker, from a core beyond the count, while the beats are late
+    errors = model.err_count + NUM_BANKS * NORMAL_PER_BANK;
+    late_beats = 200;
+    t0 = cyc + 20;
+    for (int i = 0; i < NUM_BANKS * NORMAL_PER_BANK; i++) begin
+      r = make_request_on(i / NORMAL_PER_BANK, '{i % NUM_CORES},
+                          (i / NORMAL_PER_BANK) * TRACKERS_PER_BANK + i % NORMAL_PER_BANK);
+      r.script[i % NUM_CORES].push_back(REPLY_DATA_LATE);
+      r.reply_at[i % NUM_CORES] = t0 + i;
+      sweep.push_back(r);
+      send(r);
+    end
+    start = cyc;
+    while (cyc - start < 1000 && sweep[$].acks == 0)
+      @(posedge clk);
+    foreach (sweep[i])
+      push_rsp(sweep[i].normal_id, (i + 1) % NUM_CORES, 1, cyc, 1);
+    wait_idle(3000, "second acknowledgement with data on every tracker");
+    if (model.err_count != errors)
+      fail($sformatf("the reference model counted %0d protocol errors, the test expected %0d", model.err_count, errors));
+    check_counters("second acknowledgement with data", 1);
+    late_beats = 150;
+
+    // with test_mode high the AHB slave runs from its reset pin
+    @(posedge hclk);
+    #(1.0);
+    test_mode = 1;
+    u_ahb.write(CSR_THRESHOLD, 32'h0b);
+    expect_register(CSR_THRESHOLD, 32'h0b, "THRESHOLD written with test_mode high");
+    @(posedge hclk);
+    #(1.0);
+    test_mode = 0;
+    write_setting(CSR_THRESHOLD, 4);
+
+    // dropped flits, beats and allocations of one bank, three a cycle for 24 cycles
+    errors = model.err_count + 72;
+    idle_id = free_id(0);
+    t0 = cyc + 10;
+    for (int i = 0; i < 24; i++) begin
+      push_rsp(TRACKER_W'(idle_id), i, 3, t0, 1);
+      push_dat(TRACKER_W'(idle_id), i % 2, {8{rnd()}}, t0, 1);
+      send_bad_alloc(NORMAL_PER_BANK + i % 2, 1, 10);
+    end
+    wait_idle(1000, "burst of dropped events");
+    if (model.err_count != errors)
+      fail($sformatf("the reference model counted %0d protocol errors, the test expected %0d", model.err_count, errors));
+    check_counters("dropped events three a cycle", 1);
   endtask
 
   // random mixed traffic against the reference model
