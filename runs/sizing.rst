@@ -27,9 +27,10 @@ name, clock gates from the RTL, LVT, RVT and SLVT cells).
      - 18,189.8 with the header macros and the bank views
      - about 12,000 cells
 
-Every tracker adds about 300 cells to a bank, so the bank is nearest its
-planned size at the largest accepted value, 32, which is the setting.
-At 32 it is still about 40% below the estimate. Neither level is padded,
+A trial synthesis of the bank at 24 trackers gave 10,801 cells against
+12,993 at 32 from the same RTL (the error count change included), so each
+tracker adds about 270 cells and the bank is nearest its planned size at
+the largest accepted value, 32, which is the setting. At 32 it is still about 40% below the estimate. Neither level is padded,
 and the floorplan is sized from the synthesized area, so the bank measures
 83.3 um by 83.4 um and the outline 214.7 um by 274.1 um, against the
 plan's 86 um by 85 um and 220 um by 279 um. The counts above are from the
