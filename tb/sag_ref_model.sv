@@ -58,11 +58,14 @@ package sag_ref_model;
     int                     nacks = 0;
     logic [NUM_CORES-1:0]   nacked = '0;
     int                     nacks_when [NUM_CORES] = '{default: 0};
+    int                     nack_at [NUM_CORES] = '{default: 0};
+    bit                     nack_alone [NUM_CORES] = '{default: 0};
     int                     unanswered_normal = 0;
     int                     unanswered_reserved = 0;
     int                     last_input_cycle = 0;
     int                     first_nack_cycle = 0;
     int                     over_cycle = 0;
+    int                     count_reached_cycle = 0;
 
     // what the block has shown
     bit                     moved = 0;
@@ -83,6 +86,7 @@ package sag_ref_model;
       moved_cpl_cycle = -1;
       first_nack_cycle = -1;
       first_snp_cycle = -1;
+      count_reached_cycle = -1;
       reissue_delay = -1;
       late_answer_at = -1;
       foreach (reply_at[i])
@@ -95,6 +99,12 @@ package sag_ref_model;
 
     function bit quiet_normal();
       return unanswered_normal == 0 && beats_normal == 2 * ack_data_normal;
+    endfunction
+
+    // the count and the beats reached: the request is complete and its retry is cancelled
+    function void note_count(int cycle);
+      if (count_reached_cycle < 0 && acks == count && beats == 2 * int'(ack_data_seen))
+        count_reached_cycle = cycle;
     endfunction
 
     function logic [ALLOC_W-1:0] alloc_bits();
@@ -220,6 +230,10 @@ package sag_ref_model;
         if (r.nacked[core])
           return $sformatf("testbench NACKed twice from core %0d for %s", core, r.name());
         r.nacks++;
+
+        // with no other NACK of the request waiting, the tracker holds no retry entry
+        r.nack_alone[core] = r.nacked == '0;
+        r.nack_at[core] = cycle;
         r.nacked[core] = 1;
         r.nacks_when[core] = r.nacks;
         if (r.first_nack_cycle < 0)
@@ -237,6 +251,7 @@ package sag_ref_model;
         if (id == r.normal_id)
           r.ack_data_normal++;
       end
+      r.note_count(cycle);
       return "";
     endfunction
 
@@ -259,6 +274,7 @@ package sag_ref_model;
       r.beats++;
       if (id == r.normal_id)
         r.beats_normal++;
+      r.note_count(cycle);
     endfunction
 
     // SNP flit on the pins; returns the request it belongs to, or an error text
@@ -295,6 +311,9 @@ package sag_ref_model;
       bank = int'(r.normal_id[6:5]);
       if (!r.nacked[core])
         return $sformatf("SNP flit to core %0d for %s, but that core has no NACK waiting for a reissue", core, r.name());
+      if (r.count_reached_cycle >= 0 && cycle - r.count_reached_cycle > LATE_REISSUE_CYCLES)
+        return $sformatf("SNP flit to core %0d for %s, %0d cycles after its last counted answer completed it", core,
+                         r.name(), cycle - r.count_reached_cycle);
       if (id == r.normal_id && r.moved)
         return $sformatf("SNP flit for %s under its normal tracker after the move", r.name());
       if (id != r.normal_id && r.reserved_known && id != r.reserved_id)

@@ -275,6 +275,7 @@ module sag_tb;
   int                   last_snp_cycle [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   last_snp_core [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   run_start [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
+  int                   reissue_floor = 0;
 
   // traffic generators
   bit workload_on = 0;
@@ -502,6 +503,14 @@ module sag_tb;
       run_start[id] = c;
     last_snp_cycle[id] = c;
     last_snp_core[id] = core;
+
+    // a NACK that found no other NACK of its request waiting needs a new retry entry, so a whole backoff
+    if (reissue_floor > 0 && model.by_header.exists(snp_flit[74:14])) begin
+      r = model.by_header[snp_flit[74:14]];
+      if (r.nacked[core] && r.nack_alone[core] && c - r.nack_at[core] < reissue_floor)
+        fail($sformatf("%s: core %0d reissued %0d cycles after its NACK, the idle block needs %0d", r.name(), core,
+                       c - r.nack_at[core], reissue_floor));
+    end
 
     if (trace)
       $display("[%0d] SNP core %0d tracker %0d attempt %0d", c, core, id, snp_flit[79:75]);
@@ -997,6 +1006,61 @@ module sag_tb;
     latency = r.first_snp_cycle - r.first_nack_cycle;
   endtask
 
+  // every normal tracker of a bank NACKed again right after its reissue
+  task automatic renack_sweep(int bank);
+    sag_request r;
+    int a;
+    int b;
+    for (int t = 0; t < NORMAL_PER_BANK; t++) begin
+      a = (7 * t + 32 * bank) % NUM_CORES;
+      b = (a + 64) % NUM_CORES;
+      r = make_request_on(bank, '{a, b}, bank * TRACKERS_PER_BANK + t);
+      r.script[a].push_back(REPLY_NACK);
+      r.script[a].push_back(REPLY_NACK);
+      r.script[a].push_back(REPLY_ACK);
+      r.reply_at[a] = cyc + 2;
+      r.reply_at[b] = cyc + 4;
+      r.reissue_delay = 0;
+      send(r);
+      wait_done(r, 1000, $sformatf("second NACK right after the reissue, tracker %0d", r.normal_id));
+      if (r.reissues != 2)
+        fail($sformatf("%s reissued %0d snoops, expected 2", r.name(), r.reissues));
+    end
+  endtask
+
+  // every normal tracker of a bank moved once, with or without its line, after an answer that holds the first pick back
+  task automatic move_sweep(int bank, int backoff_latency);
+    sag_request r;
+    int a;
+    int b;
+    int c;
+    int t0;
+    for (int t = 0; t < NORMAL_PER_BANK; t++) begin
+      a = (5 * t + 32 * bank) % NUM_CORES;
+      b = (a + 40) % NUM_CORES;
+      c = (a + 80) % NUM_CORES;
+      t0 = cyc + 4;
+      r = make_request_on(bank, '{a, b, c}, bank * TRACKERS_PER_BANK + t);
+      case (t % 3)
+        0: r.script[a].push_back(REPLY_DATA_EARLY);
+        1: r.script[a].push_back(REPLY_ACK);
+        default: r.script[a].push_back(REPLY_ACK_DATA);
+      endcase
+      r.reply_at[a] = t0 + backoff_latency + 20;
+      foreach (r.cores[i])
+        if (i > 0) begin
+          r.script[r.cores[i]].push_back(REPLY_NACK);
+          r.script[r.cores[i]].push_back(REPLY_ACK);
+          r.reply_at[r.cores[i]] = t0 + i;
+        end
+      r.reissue_delay = 2;
+      send(r);
+      wait_done(r, 2000, $sformatf("move of tracker %0d", r.normal_id));
+      if (!r.moved_cpl_seen)
+        fail($sformatf("%s with two NACKs at THRESHOLD 1 was not moved", r.name()));
+    end
+  endtask
+
   // tests
   // sustained workload: two responses and two beats per line, spread over the banks
   task automatic test_workload();
@@ -1145,6 +1209,17 @@ module sag_tb;
     $display("NACK to reissue at BACKOFF 16: %0d cycles", l16);
     if (l16 <= 16)
       fail($sformatf("reissue %0d cycles after the NACK at BACKOFF 16", l16));
+
+    // a second retry entry of one tracker would reissue a NACK that came after the first pick too early
+    reissue_floor = l16;
+    fork
+      renack_sweep(0);
+      renack_sweep(1);
+      renack_sweep(2);
+      renack_sweep(3);
+    join
+    reissue_floor = 0;
+    wait_idle(1000, "second NACKs");
     backoffs = '{4, 40, 100};
     foreach (backoffs[i]) begin
       write_setting(CSR_BACKOFF, backoffs[i], 0);
@@ -1333,6 +1408,28 @@ module sag_tb;
       end
     end
     $display("completion against its retry: %0d of %0d offsets reissued before the completion", late_picks, l24 + 9);
+
+    // a complete request whose completion waits for a credit still has its retry cancelled
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      cpl_hold = 1;
+      for (int i = 0; i < cpl_depth + 4; i++)
+        send(make_request(bank, 0));
+      clocks(100);
+      t0 = cyc + 12;
+      t = make_request_on(bank, '{5});
+      t.reply_at[5] = t0 + 2;
+      t.strays = 1;
+      t.late_answer_at = t0 + l24 + 40;
+      send(t);
+      push_rsp(t.normal_id, 30, 2, t0);
+      clocks(l24 + 40);
+      cpl_hold = 0;
+      wait_done(t, 2000, $sformatf("completion held back by credits in bank %0d", bank));
+      wait_idle(1000, "completions held back by credits");
+
+      // the NACK bit of the core beyond the count is left over, so the tracker is not used again
+      dir_busy[t.normal_id] = 1;
+    end
     write_setting(CSR_BACKOFF, 16);
     wait_idle(1000, "nack race");
     check_counters("nack race", 1);
@@ -1495,6 +1592,18 @@ module sag_tb;
         fail($sformatf("%s moved %0d cycles after passing THRESHOLD, more than one round trip (%0d)", r.name(),
                        r.moved_cpl_cycle - r.over_cycle, bound));
     end
+
+    wait_idle(3000, "alternating NACKs");
+
+    // every normal tracker of every bank moved once
+    reissue_floor = l12;
+    fork
+      move_sweep(0, l12);
+      move_sweep(1, l12);
+      move_sweep(2, l12);
+      move_sweep(3, l12);
+    join
+    reissue_floor = 0;
 
     model.strict_moves = 0;
     strict_groups = 0;
@@ -1887,11 +1996,13 @@ module sag_tb;
     send_bad_alloc(int'(busy.normal_id), 5);
     push_rsp(TRACKER_W'(idle_id), 17, 0, t0, 1);
 
-    // kind 3 to a busy tracker
-    r = make_request(3, 1);
-    r.reply_at[r.cores[0]] = t0 + 40;
-    send(r);
-    push_rsp(r.normal_id, 9, 3, t0 + 10, 1);
+    // kind 3 to a busy tracker of each bank
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      r = make_request(bank, 1);
+      r.reply_at[r.cores[0]] = t0 + 40;
+      send(r);
+      push_rsp(r.normal_id, 9, 3, t0 + 10 + bank, 1);
+    end
 
     // a second acknowledgement with data
     r = make_request_on(3, '{21, 22});
@@ -1951,15 +2062,15 @@ module sag_tb;
     wait_idle(1000, "busy allocation after a completion");
     $display("registers: %0d errors, %0d moves, %0d reissuing picks in reserved trackers", model.err_count,
              model.move_count, model.esc_groups);
-    if (model.err_count != 11)
-      fail($sformatf("the reference model counted %0d protocol errors, the test made 11", model.err_count));
+    if (model.err_count != 14)
+      fail($sformatf("the reference model counted %0d protocol errors, the test made 14", model.err_count));
 
     check_counters("registers", 1);
     write_setting(CSR_THRESHOLD, 4);
     write_setting(CSR_BACKOFF, 16);
 
-    // a second acknowledgement with data on every normal tracker, from a core beyond the count, while the beats are late
-    errors = model.err_count + NUM_BANKS * NORMAL_PER_BANK;
+    // a second acknowledgement with data and a flit of kind 3 on every normal tracker while the beats are late
+    errors = model.err_count + 2 * NUM_BANKS * NORMAL_PER_BANK;
     late_beats = 200;
     t0 = cyc + 20;
     for (int i = 0; i < NUM_BANKS * NORMAL_PER_BANK; i++) begin
@@ -1973,8 +2084,10 @@ module sag_tb;
     start = cyc;
     while (cyc - start < 1000 && sweep[$].acks == 0)
       @(posedge clk);
-    foreach (sweep[i])
+    foreach (sweep[i]) begin
       push_rsp(sweep[i].normal_id, (i + 1) % NUM_CORES, 1, cyc, 1);
+      push_rsp(sweep[i].normal_id, (i + 2) % NUM_CORES, 3, cyc, 1);
+    end
     wait_idle(3000, "second acknowledgement with data on every tracker");
     if (model.err_count != errors)
       fail($sformatf("the reference model counted %0d protocol errors, the test expected %0d", model.err_count, errors));
