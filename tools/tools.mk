@@ -11,3 +11,9 @@ SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area|worst slack"
 
 # a trial route of a placed level, which changes nothing
 ROUTABILITY = $(PNR) tools/routability.tcl
+
+# settings and options of the layout tool's own, beyond OpenROAD's
+LAYOUT_SETUP = tools/layout_setup.tcl
+
+# The tree builder spends skew on timing unless it is bounded.
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
