@@ -1,4 +1,4 @@
-THREADS ?= 6
+THREADS ?= 8
 
 include tools/tools.mk
 include flow/settings.mk
@@ -11,6 +11,9 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))))
 SLOW_LIB_FILES = $(call corner_libs,SS)
+FAST_LIB_FILES = $(call corner_libs,FF)
+CORNERS = slow fast
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CORNER_CODE_slow = SS
 CORNER_CODE_typical = TT
 CORNER_CODE_fast = FF
@@ -24,20 +27,34 @@ TOP_MACROS = fakeram7_128x64
 
 MACRO_LEFS_sag_bank = $(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 MACRO_LIBS_sag_bank = $(BANK_MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LIBS_sag_bank_slow = $(MACRO_LIBS_sag_bank)
+MACRO_LIBS_sag_bank_fast = $(MACRO_LIBS_sag_bank)
+GDS_CELLS_sag_bank =
 FLOORPLAN_SCRIPTS_sag_bank = flow/floorplan_bank.tcl flow/pdn_bank.tcl flow/pins_sag_bank.tcl flow/scan_swap.tcl
 IMAGE_RESOLUTION_sag_bank = 0.1
 
 MACRO_LEFS_sag_top = $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(BANK_VIEWS)/sag_bank.lef
 MACRO_LIBS_sag_top = $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_VIEWS)/sag_bank_slow.lib
+MACRO_LIBS_sag_top_slow = $(MACRO_LIBS_sag_top)
+MACRO_LIBS_sag_top_fast = $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_VIEWS)/sag_bank_fast.lib
+GDS_CELLS_sag_top = build/sag_bank/final/sag_bank.gds
 FLOORPLAN_SCRIPTS_sag_top = flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_sag_top.tcl flow/scan_swap.tcl
 IMAGE_RESOLUTION_sag_top = 0.25
 BLACKBOXES_sag_top = sag_bank
-UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib
+UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib $(BANK_VIEWS)/sag_bank_fast.lib
 
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
+KLAYOUT = klayout
+SIGNOFF = signoff
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
-	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT
+	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
+	CTS_LEAF_BUFFER CTS_TOOL_ARGS HOLD_MARGIN FILL_CELLS LAYOUT_SETUP GDS_ALLOW_EMPTY
+
+# timing corners of the layout stages, with each level's macro views at each corner
+corner_env = CORNERS="$(CORNERS)" LIB_FILES_slow="$(SLOW_LIB_FILES)" LIB_FILES_fast="$(FAST_LIB_FILES)" \
+	MACRO_LIB_FILES_slow="$(MACRO_LIBS_$(1)_slow)" MACRO_LIB_FILES_fast="$(MACRO_LIBS_$(1)_fast)" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))"
 
 # A stage keeps a hash of its inputs' content and settings, and runs again only when that hash changes. Upstream
 # results are order-only prerequisites, so a stage that rebuilt them unchanged starts nothing downstream.
@@ -48,17 +65,41 @@ define input_hash
 endef
 
 .PHONY: all sag_bank sag_top check check-sag_bank check-sag_top ci-place ci-floorplan-check clean FORCE \
-	$(foreach level,sag_bank sag_top,$(foreach stage,synth floorplan place,$(level)-$(stage))) sag_bank-views
+	$(foreach level,sag_bank sag_top,$(foreach stage,$(STAGES),$(level)-$(stage))) sag_bank-views signoff \
+	signoff-sag_bank signoff-sag_top signoff-checks
+STAGES = synth floorplan place cts grt route fix final gds
 all: sag_bank sag_top
 
-sag_bank: build/sag_bank/place/layout.png build/sag_bank/place/routability.log sag_bank-views
-sag_top: build/sag_top/place/layout.png build/sag_top/place/routability.log
+# the project's own checks read the final layouts
+BANK_LAYOUT_DEF = build/sag_bank/final/sag_bank.def
+TOP_LAYOUT_DEF = build/sag_top/final/sag_top.def
+include tests/tests.mk
+
+sag_bank: build/sag_bank/place/layout.png build/sag_bank/place/routability.log build/sag_bank/final/layout.png \
+	sag_bank-gds sag_bank-views
+sag_top: build/sag_top/place/layout.png build/sag_top/place/routability.log build/sag_top/final/layout.png sag_top-gds
 
 # stages by name
 $(foreach level,sag_bank sag_top,$(eval $(level)-synth: build/$(level)/synth/$(level).v))
 $(foreach level,sag_bank sag_top,$(eval $(level)-floorplan: build/$(level)/floorplan/floorplan.odb))
 $(foreach level,sag_bank sag_top,$(eval $(level)-place: build/$(level)/place/place.odb))
+$(foreach level,sag_bank sag_top,$(foreach stage,cts grt route fix final,\
+	$(eval $(level)-$(stage): build/$(level)/$(stage)/$(stage).odb)))
+$(foreach level,sag_bank sag_top,$(eval $(level)-gds: build/$(level)/final/$(level).gds))
 sag_bank-views: $(BANK_VIEWS)/done
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,SCRIPTS,SETTINGS) runs the stage's first script on the previous database
+define layout_stage
+build/$(1)/$(2)/inputs.sha256: FORCE | build/$(1)/$(3)/$(3).odb
+	$$(call input_hash,build/$(1)/$(3)/$(3).def $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
+		flow/constraints.tcl flow/extract.tcl flow/report.tcl $(4),$(5) $(PNR_VERSION))
+
+build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha256
+	LEVEL=$(1) IN_DB=build/$(1)/$(3)/$(3).odb SDC_FILE=constraints/$(1).sdc OUT_DIR=$$(@D) STAGE=$(2) \
+	$(call corner_env,$(1)) ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) CTS_LATE_MACRO_PINS="$($(1)_CTS_LATE_MACRO_PINS)" \
+	$(PNR) $(firstword $(4)) > $$(@D)/$(2).log 2>&1 || (tail -20 $$(@D)/$(2).log; false)
+	@cat $$(@D)/$(2).slack
+endef
 
 define level_rules
 # synthesis
@@ -87,7 +128,7 @@ build/$(1)/floorplan/floorplan.odb: build/$(1)/floorplan/inputs.sha256
 # global placement, scan stitching and the first repair
 build/$(1)/place/inputs.sha256: FORCE | build/$(1)/floorplan/floorplan.odb
 	$$(call input_hash,build/$(1)/floorplan/floorplan.def $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
-		flow/place.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
+		flow/place.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
 		$($(1)_SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(PNR_VERSION))
 
 build/$(1)/place/place.odb: build/$(1)/place/inputs.sha256
@@ -108,15 +149,38 @@ build/$(1)/place/layout.png: build/$(1)/place/place.odb flow/image.tcl
 	IN_DEF=build/$(1)/place/place.def OUT_DIR=$(CURDIR)/build/$(1)/place LIB_FILES="$(SLOW_LIB_FILES)" \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/$(1)/place/image.log 2>&1 || (tail build/$(1)/place/image.log; false)
+
+build/$(1)/final/layout.png: build/$(1)/final/final.odb flow/image.tcl
+	IN_DEF=build/$(1)/final/$(1).def OUT_DIR=$(CURDIR)/build/$(1)/final LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	ROUTED=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/$(1)/final/image.log 2>&1 || (tail build/$(1)/final/image.log; false)
+
+# clock tree, global route, detailed route, repair on the routed wires and finishing, each from the database of
+# the stage before
+$(call layout_stage,$(1),cts,place,flow/cts.tcl,$(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
+	$(CTS_LEAF_BUFFER) $($(1)_CTS_LATE_MACRO_PINS) $(CTS_TOOL_ARGS) $(HOLD_MARGIN) $(DONT_USE))
+$(call layout_stage,$(1),grt,cts,flow/grt.tcl,$(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
+$(call layout_stage,$(1),route,grt,flow/route.tcl,$($(1)_ROUTING_LAYERS))
+$(call layout_stage,$(1),fix,route,flow/fix.tcl,$(HOLD_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
+$(call layout_stage,$(1),final,fix,flow/final.tcl,$(FILL_CELLS))
+
+# GDS of the final layout with the cells' and blocks' layouts
+build/$(1)/final/$(1).gds: build/$(1)/final/final.odb flow/gds.py $(GDS_CELLS_$(1))
+	IN_DEF=build/$(1)/final/$(1).def OUT_GDS=$$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	GDS_FILES="$(CELL_GDS) $(GDS_CELLS_$(1))" TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(KLAYOUT) -zz -r flow/gds.py > build/$(1)/final/gds.log 2>&1 || (tail build/$(1)/final/gds.log; false)
+	@grep -E "^gds:" build/$(1)/final/gds.log
 endef
+
 $(foreach level,sag_bank sag_top,$(eval $(call level_rules,$(level))))
 
-# abstract and timing views of the placed bank, one corner a session
-$(BANK_VIEWS)/inputs.sha256: FORCE | build/sag_bank/place/place.odb
-	$(call input_hash,build/sag_bank/place/place.def constraints/sag_bank.sdc flow/read_libs.tcl flow/views.tcl,$(PNR_VERSION))
+# abstract and timing views of the routed bank, one corner a session
+$(BANK_VIEWS)/inputs.sha256: FORCE | build/sag_bank/final/final.odb
+	$(call input_hash,build/sag_bank/final/sag_bank.def constraints/sag_bank.sdc flow/read_libs.tcl \
+		flow/constraints.tcl flow/extract.tcl flow/views.tcl,$(PNR_VERSION))
 
 $(BANK_VIEWS)/sag_bank_%.lib: $(BANK_VIEWS)/inputs.sha256
-	CORNER=$* IN_DB=build/sag_bank/place/place.odb SDC_FILE=constraints/sag_bank.sdc SDC_NO_DRIVER=1 OUT_DIR=$(@D) \
+	CORNER=$* STAGE=views_$* IN_DB=build/sag_bank/final/final.odb SDC_FILE=constraints/sag_bank.sdc SDC_NO_DRIVER=1 OUT_DIR=$(@D) \
 	LIB_FILES="$(call corner_libs,$(CORNER_CODE_$*))" MACRO_LIB_FILES="$(MACRO_LIBS_sag_bank)" \
 	MACRO_LEFS="$(MACRO_LEFS_sag_bank)" $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail $(@D)/views_$*.log; false)
 
@@ -134,6 +198,26 @@ check-$(1): build/$(1)/place/place.odb
 		--first-stages '$(SYNC_FIRST_STAGES)'
 endef
 $(foreach level,sag_bank sag_top,$(eval $(call check_rule,$(level))))
+
+# sign-off of every level, one run at a time, then the project's own checks
+# Each verdict is kept, so that a miss at the bank still lets the top and the checks run. Only PASS passes.
+signoff: all
+	@status=0; \
+	for level in sag_bank sag_top; do \
+		$(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+define signoff_rule
+signoff-$(1):
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
+	@tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS'
+endef
+$(foreach level,sag_bank sag_top,$(eval $(call signoff_rule,$(level))))
+
+signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check
 
 # landing checks: the bank through global placement and the top's netlist
 ci-place: sag_bank-place sag_top-synth

@@ -10,8 +10,10 @@ save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power fals
     -display_option {Nets/Ground false} $out/layout.png
 
 # congestion of a global route on the placed cells
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(ROUTING_LAYERS)
-global_route -allow_congestion
-save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {{Heat Maps/Routing Congestion} true} \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/congestion.png
+if {![info exists ::env(ROUTED)]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(ROUTING_LAYERS)
+    global_route -allow_congestion
+    save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {{Heat Maps/Routing Congestion} true} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/congestion.png
+}

@@ -27,3 +27,24 @@ define_pdn_grid -name headers -macro -cells fakeram7_128x64 -halo {2 2 2 2}
 add_pdn_connect -grid headers -layers {M4 M5}
 
 pdngen
+
+# pdngen lays the last M6 strap of the south part in the margin between its rows and the notch, under the
+# completion pins, where the router's access to them shorts to it. No row lies there, so supply shapes in that
+# margin are removed, and a strap that runs into it from the west part is cut back to the west part's core edge.
+set margin_y [expr {round($core_y * $dbu)}]
+set margin_x [expr {round($core_x * $dbu)}]
+set trimmed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] < $margin_y || [$box xMax] <= $margin_x} continue
+            if {[$box xMin] < $margin_x && ![$box isVia]} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $margin_x [$box yMax] \
+                    [$box getWireShapeType]
+            }
+            odb::dbSBox_destroy $box
+            incr trimmed
+        }
+    }
+}
+puts "floorplan: $trimmed supply shapes taken out of the margin below the notch"

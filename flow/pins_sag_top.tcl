@@ -23,11 +23,14 @@ set channel_south [expr {[[lindex $column 0] yMax] / double($dbu)}]
 set channel_north [expr {[[lindex $column 1] yMin] / double($dbu)}]
 
 # mesh on the south edge of the hub
-set_io_pin_constraint -pin_names [get_ports {rsp_* dat_* snp_*}] -region bottom:$hub_west-$hub_east
+# The pins keep 1 um from the banks' edges, so that their wires keep the wide-metal spacing to the banks' obstructions.
+set_io_pin_constraint -pin_names [get_ports {rsp_* dat_* snp_*}] \
+    -region bottom:[expr {$hub_west + 1}]-[expr {$hub_east - 1}]
 
 # completion on the notch's south edge, allocation on its west edge near the inner corner
 # The pin placer keeps to the outer edges, so these are placed one by one in bus order, alternating between two
-# layers, on tracks. They are fixed, and place_pins leaves them.
+# layers, on the tracks of the design. They are fixed, and place_pins leaves them. The router takes the notch for an
+# obstruction, so each pin stops 0.1 um short of the notch edge, beyond the 0.072 um spacing that wide metal needs.
 proc place_along {pattern layers start end fixed horizontal} {
     set names [lmap port [get_ports $pattern] { get_full_name $port }]
     set names [lsort -command {apply {{a b} {
@@ -38,20 +41,26 @@ proc place_along {pattern layers start end fixed horizontal} {
     }}} $names]
     set step [expr {($end - $start) / double([llength $names])}]
     set position [expr {$start + $step / 2}]
+    set depth 0.192
+    set inside [expr {$fixed - 0.1 - $depth / 2}]
     set i 0
     foreach name $names {
         set layer [lindex $layers [expr {$i % 2}]]
         set tech_layer [[ord::get_db_tech] findLayer $layer]
-        set pitch [expr {[$tech_layer getPitch] / double($::dbu)}]
-        set offset [expr {[$tech_layer getOffset] / double($::dbu)}]
-        set on_track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+        set grid [$::block findTrackGrid $tech_layer]
+        if {$horizontal} {
+            lassign [$grid getGridPatternX 0] origin count pitch
+        } else {
+            lassign [$grid getGridPatternY 0] origin count pitch
+        }
+        set origin [expr {$origin / double($::dbu)}]
+        set pitch [expr {$pitch / double($::dbu)}]
+        set on_track [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
         set thickness [expr {[$tech_layer getWidth] / double($::dbu)}]
         if {$horizontal} {
-            place_pin -pin_name $name -layer $layer -location [list $on_track [expr {$fixed - 0.096}]] \
-                -pin_size [list $thickness 0.192]
+            place_pin -pin_name $name -layer $layer -location [list $on_track $inside] -pin_size [list $thickness $depth]
         } else {
-            place_pin -pin_name $name -layer $layer -location [list [expr {$fixed - 0.096}] $on_track] \
-                -pin_size [list 0.192 $thickness]
+            place_pin -pin_name $name -layer $layer -location [list $inside $on_track] -pin_size [list $depth $thickness]
         }
         set position [expr {$position + $step}]
         incr i

@@ -1,5 +1,6 @@
 source flow/read_libs.tcl
 read_db $::env(IN_DB)
+source $::env(LAYOUT_SETUP)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
@@ -13,6 +14,8 @@ source flow/pins_$::env(LEVEL).tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # repair and legalize
+# Every port gets a buffer of its own, so that none meets logic directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

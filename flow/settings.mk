@@ -19,3 +19,22 @@ sag_top_SCAN_CHAINS = clk {16 17 18} hclk {19}
 PLACE_DENSITY = 0.60
 sag_bank_ROUTING_LAYERS = M2-M6
 sag_top_ROUTING_LAYERS = M2-M7
+
+# clock tree
+# Clock estimates take M5, on which the tree is routed. The skew bound is the sign-off limit on port registers.
+CTS_WIRE_LAYER = M5
+CTS_MAX_SKEW = 30
+CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+sag_bank_CTS_LATE_MACRO_PINS =
+sag_top_CTS_LATE_MACRO_PINS = fakeram7_128x64/clk
+
+# timing repair
+# The hold margin covers the 4 to 6 ps by which flat timing reads hold inside a bank worse than the bank alone.
+HOLD_MARGIN = 10
+
+# finishing
+# Each threshold flavour has its own implant, and its rows take fillers of the same flavour.
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_ALLOW_EMPTY = fake(ram7|regfile)_.*

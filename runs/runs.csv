@@ -11,3 +11,21 @@ top_strip_24um,sag_top,place,74.1,0,-9.4,0,,30966,21469
 early_signoff bank,sag_bank,early sign-off (partial),,,,,,,
 early_signoff top,sag_top,early sign-off (partial),,,,,,,
 bank_power_grid,sag_bank,place,86.4,0,-6.5,0,,4124,15312
+synthesis (bank RTL update),sag_bank,synth,,,,,,3671.2,13026
+synthesis (top RTL update),sag_top,synth,,,,,,19529.7,11986
+bank_to_gds 1,sag_bank,route,80.0,0,-20.0,0,0,,
+bank_to_gds 2,sag_bank,final,46.3,0,12.1,0,0,4422,
+bank_to_gds signoff 2,sag_bank,signoff,50.5,0,11.5,0,0,,16826
+bank_to_gds 3,sag_bank,final,19.6,0,10.0,0,0,4374,17819
+bank_to_gds signoff 3,sag_bank,signoff,33.6,0,9.2,0,0,,
+bank_to_gds 4,sag_bank,final,6.9,0,10.0,0,0,4417,18319
+bank_to_gds signoff 4,sag_bank,signoff,10.3,0,9.2,0,0,,17517
+top_notch_pins 1,sag_top,route,,,,0,1874,,
+top_notch_pins 2,sag_top,route,,,,0,21,,
+top_notch_pins 3,sag_top,fix,28.3,0,13.9,0,1,32680,36119
+top_notch_pins 4,sag_top,fix,52.4,0,16.3,0,0,31298,22928
+bank_to_gds 5,sag_bank,final,-0.1,-0.1,14.0,0,0,4437,
+bank_to_gds signoff 5,sag_bank,signoff,3.0,0,12.6,0,0,,17557
+top_signoff 1,sag_top,signoff,,,-35.4,0,,,
+top_signoff 2,sag_top,final,43.7,0,16.2,0,0,31291,22620
+top_signoff signoff 2,sag_top,signoff,47.2,0,4.7,0,0,,19953
