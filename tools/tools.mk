@@ -17,3 +17,10 @@ LAYOUT_SETUP = tools/layout_setup.tcl
 
 # The tree builder spends skew on timing unless it is bounded.
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# each tool of this include must be on the path
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
