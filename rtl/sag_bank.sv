@@ -56,6 +56,14 @@ module sag_bank
   output logic [1:0]                  error
 );
 
+  // The reset is registered once inside the bank, so that its fanout starts at a
+  // flop here rather than at a port that spends half the period outside.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
   localparam int T = TRACKERS_PER_BANK;
 
   // tracker state
@@ -114,7 +122,7 @@ module sag_bank
 
   sag_tracker u_tracker (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_q),
     .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
     .alloc_tracker      (alloc_tracker),
@@ -173,7 +181,7 @@ module sag_bank
 
   sag_nack_mask u_nack_mask (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_q),
     .scan_en            (scan_en),
     .nack_valid         (nack_valid),
     .nack_tracker       (nack_tracker),
@@ -188,7 +196,7 @@ module sag_bank
 
   sag_line_buffer u_line_buffer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_q),
     .scan_en            (scan_en),
     .dat_valid          (dat_valid),
     .dat_data           (dat_data),
@@ -208,7 +216,7 @@ module sag_bank
 
   sag_bank_cpl u_cpl (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_q),
     .scan_en            (scan_en),
     .esc_threshold      (esc_threshold),
     .retry_valid        (retry_valid),

@@ -7,6 +7,7 @@ module sag_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,6 +20,19 @@ module sag_reset_sync (
   end
 
   // scan bypass so the reset pin acts directly
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // The bypass is built from kit cells, because synthesis otherwise folds the
+  // reset pin into the functional branch and the raw reset then reaches the logic.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -43,7 +43,7 @@ $(CHECKS)/%/models.v: $(CHECKS)/%/layout.v
 # control outputs known after reset
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 MACRO_MODELS = $(sort $(wildcard rtl/macro_models/*.sv))
-RTL_CHECK_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
+RTL_CHECK_FILES = $(RTL_FILES) $(MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv))
 NETLIST_CHECK_FILES = $(CELL_MODELS) rtl/sag_pkg.sv $(MACRO_MODELS)
 
 xprop-bank: xprop-bank-rtl xprop-bank-netlist
