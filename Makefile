@@ -217,7 +217,7 @@ signoff-$(1):
 endef
 $(foreach level,sag_bank sag_top,$(eval $(call signoff_rule,$(level))))
 
-signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check
+signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check flat-timing
 
 # landing checks: the bank through global placement and the top's netlist
 ci-place: sag_bank-place sag_top-synth
@@ -227,3 +227,6 @@ clean:
 	rm -rf build/sag_bank build/sag_top
 
 FORCE:
+
+include tools/equiv.mk
+include tests/flat_timing.mk

@@ -38,7 +38,7 @@ slack, and in scan shift it reads 10 ns of it: the first version, which
 repaired scan shift first, left the bank's ``rst_n`` input buffer too
 small and setup at -8.4 ps. With the functional mode first and setup
 repaired last, the stage ended at +6.9 ps, and sign-off read +10.3 ps.
-The bank's global route then also runs without laypnr's buffering of
+The bank's global route then also runs without the layout tool's buffering of
 nets into macros against crosstalk (1,191 buffers on 279 nets before).
 
 .. list-table::

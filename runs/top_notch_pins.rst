@@ -3,8 +3,8 @@ Top routing at the notch
 
 The first detailed route of the top left 1,874 violations, and every one
 but one lay at the completion and allocation pins on the two notch edges.
-The router takes the notch of the L for an obstruction (``DRT-9950 762
-violations lie between ports or fixed metal and a notch of the die``).
+The router takes the notch of the L for an obstruction, and its report put
+762 of the violations between ports or fixed metal and the notch.
 The pins touched its edges, and they were placed on the layers' LEF pitch,
 which misses the design's tracks by 12 nm on M5 and 16 nm on M7
 (``RightWayOnGridOnly``).

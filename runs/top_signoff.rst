@@ -27,9 +27,8 @@ flow's own reports did not show. Each had one cause.
   under case analysis. The global route and the repair on the routed wires
   now repair it the same way.
 
-laypnr's repair at the global route also added 11,065 buffers on 10,089
-nets into and over the banks (``RSZ-9972 Found 7944 net(s) into or over
-blocks that need sharper edges``), a cure against crosstalk that no limit
+The layout tool's repair at the global route also added 11,065 buffers on 10,089
+nets into and over the banks, a cure against crosstalk that no limit
 asks for. With that cure turned off, the top's placed cells fell from
 36,119 to 22,928 (taps, banks and macros included), the global route still
 had no overflow, and setup at the slow corner rose from +28.3 to +52.4 ps.
