@@ -46,6 +46,7 @@ UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib $(
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
 KLAYOUT = klayout
 SIGNOFF = signoff
+SIGNOFF_FLAGS ?=
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
 	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
@@ -212,7 +213,7 @@ signoff: all
 define signoff_rule
 signoff-$(1):
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
 	@tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS'
 endef
 $(foreach level,sag_bank sag_top,$(eval $(call signoff_rule,$(level))))
