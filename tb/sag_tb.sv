@@ -220,6 +220,9 @@ module sag_tb;
   int                     rsp_ready_wait = 0;
   int                     dat_ready_wait = 0;
 
+  // beats for a free tracker, sent whenever no queued beat is due; the block drops them
+  int                     dat_fill = -1;
+
   // mesh: SNP receiver
   int snp_depth = 15;
   int snp_initial_left = 0;
@@ -634,6 +637,7 @@ module sag_tb;
     dat_data_q.delete();
     dat_at_q.delete();
     dat_error_q.delete();
+    dat_fill = -1;
     alloc_r_q.delete();
     alloc_bits_q.delete();
     alloc_at_q.delete();
@@ -713,6 +717,8 @@ module sag_tb;
     end
     if (dat_valid) begin
       bit dropped;
+      if (trace)
+        $display("[%0d] DAT tracker %0d beat %0d", c, dat_header[6:0], dat_header[7]);
       model.dat(dat_header, dat_data, c, dropped);
       if (dropped != dat_pins_error)
         fail($sformatf("DAT beat %h: the reference model %s it", dat_header[7:0], dropped ? "drops" : "takes"));
@@ -796,6 +802,14 @@ module sag_tb;
     end
     else if (pick >= 0)
       dat_stalls++;
+    else if (dat_fill >= 0 && dat_held > 0 && dat_sender_ready) begin
+      dat_valid_d <= 1;
+      dat_header_d <= {24'(rnd()), 1'(rnd()), TRACKER_W'(dat_fill)};
+      dat_data_d <= {8{rnd()}};
+      dat_pins_error <= 1;
+      dat_held--;
+      dat_sent++;
+    end
 
     // allocation, held until taken
     if (!(alloc_valid && !alloc_ready)) begin
@@ -1060,6 +1074,101 @@ module sag_tb;
         fail($sformatf("%s with two NACKs at THRESHOLD 1 was not moved", r.name()));
     end
   endtask
+
+  int copy_windows = 0;
+
+  // two moves in one bank, the second while the first copy is held back by beats; after the first copy the
+  // line buffer is free for one cycle, and the second moved completion must still wait for its own copy
+  task automatic copy_race(int bank, int normal);
+    sag_request first;
+    sag_request second;
+    sag_request again;
+    int base;
+    int t0;
+    int start;
+    int gap_end;
+
+    // the first move takes the highest normal tracker, so the second wins the completion pick
+    again = null;
+    base = bank * TRACKERS_PER_BANK;
+    t0 = cyc + 10;
+    first = make_request_on(bank, '{10, 11, 12}, base + NORMAL_PER_BANK - 1);
+    second = make_request_on(bank, '{20, 21, 22}, base + normal);
+    first.script[10].push_back(REPLY_DATA_EARLY);
+    second.script[20].push_back(REPLY_DATA_EARLY);
+    for (int i = 1; i < 3; i++) begin
+      first.script[10 + i].push_back(REPLY_NACK);
+      first.script[10 + i].push_back(REPLY_ACK);
+      second.script[20 + i].push_back(REPLY_NACK);
+      second.script[20 + i].push_back(REPLY_ACK);
+      first.reply_at[10 + i] = t0 + i;
+      second.reply_at[20 + i] = t0 + 2 + i;
+    end
+    first.reply_at[10] = t0;
+    second.reply_at[20] = t0;
+    first.reissue_delay = 2;
+    second.reissue_delay = 2;
+    send(first);
+    send(second);
+
+    // dropped beats hold the first copy back until the second request has moved
+    @(posedge clk);
+    #(0.2);
+    dat_fill = base + (normal + 1) % (NORMAL_PER_BANK - 1);
+    start = cyc;
+    while (!second.reserved_known && cyc - start < 1000)
+      @(posedge clk);
+    if (!second.reserved_known) begin
+      dat_fill = -1;
+      fail($sformatf("%s was not moved behind %s", second.name(), first.name()));
+      return;
+    end
+
+    // five free cycles: the first copy, then one cycle for a completion read
+    #(0.2);
+    dat_fill = -1;
+    clocks(5);
+    #(0.2);
+    dat_fill = base + (normal + 1) % (NORMAL_PER_BANK - 1);
+
+    // the directory takes the normal tracker back at once, and its new beats must not reach the second copy
+    gap_end = cyc;
+    while (cyc - gap_end < 60 && !(again != null && again.beats == 2)) begin
+      @(posedge clk);
+      #(0.2);
+      if (again == null && second.moved_cpl_seen)
+        again = reallocate(second);
+    end
+    clocks(3);
+    #(0.2);
+    dat_fill = -1;
+    if (first.moved_cpl_seen)
+      copy_windows++;
+    start = cyc;
+    while (!second.moved_cpl_seen && cyc - start < 1000)
+      @(posedge clk);
+    if (again == null && second.moved_cpl_seen)
+      again = reallocate(second);
+    wait_done(second, 1000, "second move of a copy race");
+    wait_done(first, 1000, "first move of a copy race");
+    if (again != null)
+      wait_done(again, 1000, "tracker taken back in a copy race");
+    if (!first.moved || !second.moved)
+      fail($sformatf("copy race on tracker %0d: moves %0d and %0d", normal, first.moved, second.moved));
+  endtask
+
+  function automatic sag_request reallocate(sag_request r);
+    sag_request again;
+    again = make_request_on(int'(r.normal_id) / TRACKERS_PER_BANK, '{30}, int'(r.normal_id));
+    if (again == null) begin
+      fail($sformatf("tracker %0d not free after its moved completion", r.normal_id));
+      return null;
+    end
+    again.script[30].push_back(REPLY_DATA_EARLY);
+    again.reply_at[30] = cyc;
+    send(again);
+    return again;
+  endfunction
 
   // tests
   // sustained workload: two responses and two beats per line, spread over the banks
@@ -1594,6 +1703,13 @@ module sag_tb;
     end
 
     wait_idle(3000, "alternating NACKs");
+
+    // a moved completion held until its copy is done, for every normal tracker that can lose the pick race
+    for (int t = 0; t < NORMAL_PER_BANK - 1; t++)
+      copy_race(0, t);
+    $display("copy races: %0d of %0d first moved completions sent between the copies", copy_windows, NORMAL_PER_BANK - 1);
+    wait_idle(1000, "copy races");
+    check_counters("copy races", 1);
 
     // every normal tracker of every bank moved once
     reissue_floor = l12;
