@@ -29,3 +29,5 @@ bank_to_gds signoff 5,sag_bank,signoff,3.0,0,12.6,0,0,,17557
 top_signoff 1,sag_top,signoff,,,-35.4,0,,,
 top_signoff 2,sag_top,final,43.7,0,16.2,0,0,31291,22620
 top_signoff signoff 2,sag_top,signoff,47.2,0,4.7,0,0,,19953
+a0_first_pass bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+a0_first_pass top,sag_top,signoff,62.8,0,16.2,0,0,,20640
