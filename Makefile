@@ -175,6 +175,14 @@ endef
 
 $(foreach level,sag_bank sag_top,$(eval $(call level_rules,$(level))))
 
+# the README's picture of the routed top, at a coarse resolution to keep it small
+doc/layout.png: build/sag_top/final/final.odb flow/image.tcl
+	@mkdir -p build/picture
+	IN_DEF=build/sag_top/final/sag_top.def OUT_DIR=$(CURDIR)/build/picture LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LEFS="$(MACRO_LEFS_sag_top)" ROUTING_LAYERS=$(sag_top_ROUTING_LAYERS) IMAGE_RESOLUTION=0.6 \
+	ROUTED=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/picture/image.log 2>&1 || (tail build/picture/image.log; false)
+	cp build/picture/layout.png $@
+
 # abstract and timing views of the routed bank, one corner a session
 $(BANK_VIEWS)/inputs.sha256: FORCE | build/sag_bank/final/final.odb
 	$(call input_hash,build/sag_bank/final/sag_bank.def constraints/sag_bank.sdc flow/read_libs.tcl \
