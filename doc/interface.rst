@@ -573,7 +573,12 @@ Resets
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. After ``rst_n`` rises the core leaves reset within three
 cycles, then clears the 32 NACK mask rows of each bank, one row per cycle,
-and raises ``alloc_ready`` about 36 cycles after ``rst_n`` rises. The
+and raises ``alloc_ready`` about 36 cycles after ``rst_n`` rises. ``snp_sender_ready``
+and ``cpl_sender_ready`` rise at the third rising edge of ``clk`` after
+``rst_n`` rises. With ``test_mode`` high the synchronizers are bypassed,
+so they rise at the first edge and ``alloc_ready`` two cycles earlier
+than in functional mode, and the AHB slave takes the transfer sampled at
+the first rising edge of ``hclk`` after ``hresetn`` rises. The
 block returns its RSP and DAT credits from the first cycle after it leaves
 reset in which the matching ``*_sender_ready`` is high. No port takes a
 transfer while the logic behind it is in reset: allocations wait for

@@ -7,7 +7,6 @@ module sag_reset_sync (
 
   logic stage1;
   logic stage2;
-  logic functional;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -20,18 +19,13 @@ module sag_reset_sync (
   end
 
   // scan bypass so the reset pin acts directly
-  // The bypass is built from kit cells, because synthesis otherwise folds the
-  // reset pin into the functional branch and the raw reset then reaches the logic.
-  INVx1_ASAP7_75t_R u_mode_inv (
-    .A (test_mode),
-    .Y (functional)
-  );
-
-  AO22x1_ASAP7_75t_R u_bypass (
+  // The bypass is a kit cell, because synthesis otherwise folds the reset pin
+  // into the functional branch and the raw reset then reaches the logic. The
+  // second stage clears with the pin, so it needs no term of its own for test_mode.
+  AO21x1_ASAP7_75t_R u_bypass (
     .A1 (test_mode),
     .A2 (rst_n),
-    .B1 (functional),
-    .B2 (stage2),
+    .B  (stage2),
     .Y  (rst_sync_n)
   );
 

@@ -4,6 +4,7 @@ module sag_port_checks
   input logic                   clk,
   input logic                   rst_n,
   input logic                   hclk,
+  input logic                   test_mode,
 
   input logic                   rsp_valid,
   input logic                   rsp_credit,
@@ -62,6 +63,9 @@ module sag_port_checks
   wire cpl_moved = cpl_valid && cpl_status == 2'd2;
   wire cpl_reserved = int'(cpl_tracker[LOCAL_W-1:0]) >= NORMAL_PER_BANK;
   wire checking = rst_n && run_edges > 4;
+
+  // edges after the release of rst_n that the reset synchronizer takes, none when test_mode bypasses it
+  wire [1:0] sync_edges = test_mode ? 2'd0 : 2'd2;
 
   // credit rules
   snp_needs_credit: assert property (@(posedge clk) disable iff (!rst_n) snp_valid |-> snp_credits > 0)
@@ -133,18 +137,18 @@ module sag_port_checks
       reset_edges <= 0;
       run_edges <= run_edges + 1;
 
-      // still inside the reset synchronizer
-      if (run_edges < 2) begin
+      // still inside the reset synchronizer, or at the edge where the core leaves reset
+      if (run_edges <= int'(sync_edges)) begin
         if (snp_valid || cpl_valid || alloc_ready || rsp_credit || dat_credit || snp_sender_ready || cpl_sender_ready) begin
-          $display("BENCH FAIL: output active %0d cycles after rst_n rose", run_edges + 1);
+          $display("BENCH FAIL: output active at clock edge %0d after rst_n rose, test_mode %0d", run_edges + 1, test_mode);
           $error("output active before the synchronized release");
         end
       end
 
-      // ready outputs rise once after the reset and stay high
-      if (run_edges >= 5 && (!snp_sender_ready || !cpl_sender_ready)) begin
-        $display("BENCH FAIL: snp_sender_ready %0d, cpl_sender_ready %0d, %0d cycles after rst_n rose", snp_sender_ready,
-                 cpl_sender_ready, run_edges + 1);
+      // ready outputs rise at the first edge out of reset and stay high
+      if (run_edges > int'(sync_edges) && (!snp_sender_ready || !cpl_sender_ready)) begin
+        $display("BENCH FAIL: snp_sender_ready %0d, cpl_sender_ready %0d at clock edge %0d after rst_n rose, test_mode %0d",
+                 snp_sender_ready, cpl_sender_ready, run_edges + 1, test_mode);
         $error("sender ready low out of reset");
       end
       if (alloc_ready)

@@ -132,6 +132,7 @@ module sag_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .hclk             (hclk),
+    .test_mode        (test_mode),
     .rsp_valid        (rsp_valid),
     .rsp_credit       (rsp_credit),
     .rsp_sender_ready (rsp_sender_ready),
@@ -1075,6 +1076,53 @@ module sag_tb;
     end
   endtask
 
+  // every normal tracker of a bank moved after eight or more late answers, so that its count of unanswered snoops
+  // passes 8 on its way to zero; the first pick comes before the answers and must wait for them
+  task automatic wide_move_sweep(int bank, int backoff_latency);
+    sag_request r;
+    int cores [$];
+    int count;
+    int t0;
+    int late;
+    int start;
+    int quiet_at;
+    for (int t = 0; t < NORMAL_PER_BANK; t++) begin
+      count = t % 3 == 0 ? 34 : 10;
+      cores.delete();
+      for (int i = 0; i < count; i++)
+        cores.push_back((3 * t + 32 * bank + i) % NUM_CORES);
+      t0 = cyc + 4;
+      late = t0 + backoff_latency + 20;
+      r = make_request_on(bank, cores, bank * TRACKERS_PER_BANK + t);
+      for (int i = 0; i < count; i++) begin
+        if (i < 2) begin
+          r.script[cores[i]].push_back(REPLY_NACK);
+          r.script[cores[i]].push_back(REPLY_ACK);
+          r.reply_at[cores[i]] = t0 + i;
+        end
+        else begin
+          r.script[cores[i]].push_back(i == 2 && t % 2 == 1 ? REPLY_ACK_DATA : REPLY_ACK);
+          r.reply_at[cores[i]] = late;
+        end
+      end
+      r.reissue_delay = 2;
+      send(r);
+
+      // once the last late answer is on the pins the request is quiet, and a later pick must move it
+      quiet_at = -1;
+      start = cyc;
+      while (!r.moved_cpl_seen && !r.done && cyc - start < 3000 && !(quiet_at >= 0 && cyc - quiet_at > 200)) begin
+        @(posedge clk);
+        if (quiet_at < 0 && r.acks == count - 2)
+          quiet_at = r.last_input_cycle;
+      end
+      if (!r.moved_cpl_seen)
+        fail($sformatf("%s not moved %0d cycles after its last late answer made it quiet, with two NACKs at THRESHOLD 1",
+                       r.name(), quiet_at < 0 ? -1 : cyc - quiet_at));
+      wait_done(r, 3000, $sformatf("move of tracker %0d after %0d late answers", r.normal_id, count - 2));
+    end
+  endtask
+
   int copy_windows = 0;
 
   // two moves in one bank, the second while the first copy is held back by beats; after the first copy the
@@ -1721,6 +1769,14 @@ module sag_tb;
     join
     reissue_floor = 0;
 
+    // moves that wait for eight or more answers, on every normal tracker
+    fork
+      wide_move_sweep(0, l12);
+      wide_move_sweep(1, l12);
+      wide_move_sweep(2, l12);
+      wide_move_sweep(3, l12);
+    join
+
     model.strict_moves = 0;
     strict_groups = 0;
     write_setting(CSR_THRESHOLD, 4);
@@ -1771,12 +1827,42 @@ module sag_tb;
     expect_register(CSR_BACKOFF, 32'd10, "BACKOFF after core resets");
   endtask
 
+  // a core reset of minimum length; the edges after the release of rst_n at which snp_sender_ready and
+  // cpl_sender_ready are first seen high, and the cycles from the release to alloc_ready
+  task automatic timed_core_reset(bit bypass, output int snp_edge, output int cpl_edge, output int alloc_delay);
+    int edge_count;
+    test_mode = bypass;
+    @(posedge clk);
+    #(0.2);
+    core_reset(8 * clk_period);
+    snp_edge = -1;
+    cpl_edge = -1;
+    edge_count = 0;
+    while ((snp_edge < 0 || cpl_edge < 0) && edge_count < 10) begin
+      @(posedge clk);
+      edge_count++;
+      #(0.2);
+      if (snp_sender_ready && snp_edge < 0)
+        snp_edge = edge_count;
+      if (cpl_sender_ready && cpl_edge < 0)
+        cpl_edge = edge_count;
+    end
+    wait_block_ready($sformatf("core reset with test_mode %0d", bypass));
+    alloc_delay = ready_cycle - release_cycle;
+  endtask
+
   // the two ends of each credit channel leave reset in different cycles
   task automatic test_sender_ready();
     sag_request r;
     longint stalls0;
     longint seen0;
     int t0;
+    int snp_edge;
+    int cpl_edge;
+    int alloc_delay;
+    int bypass_snp_edge;
+    int bypass_cpl_edge;
+    int bypass_alloc_delay;
     for (int i = 0; i <= 10; i++) begin
       rsp_ready_delay = i == 0 ? 0 : i + 2;
       dat_ready_delay = (i * 7) % 11 + 1;
@@ -1844,6 +1930,36 @@ module sag_tb;
     dat_ready_delay = 0;
     snp_rx_delay = 0;
     cpl_rx_delay = 0;
+
+    // the ready outputs are registers of the core, so they rise one edge after the core leaves reset: at the third
+    // edge after rst_n rises through the two-flop synchronizer, and at the first with test_mode bypassing it
+    timed_core_reset(0, snp_edge, cpl_edge, alloc_delay);
+    timed_core_reset(1, bypass_snp_edge, bypass_cpl_edge, bypass_alloc_delay);
+    $display("release of rst_n to snp_sender_ready, cpl_sender_ready and alloc_ready: edges %0d, %0d and %0d cycles, with test_mode high %0d, %0d and %0d",
+             snp_edge, cpl_edge, alloc_delay, bypass_snp_edge, bypass_cpl_edge, bypass_alloc_delay);
+    if (snp_edge != 3 || cpl_edge != 3)
+      fail($sformatf("snp_sender_ready rose at edge %0d and cpl_sender_ready at edge %0d after rst_n, expected the third",
+                     snp_edge, cpl_edge));
+    if (bypass_snp_edge != 1 || bypass_cpl_edge != 1)
+      fail($sformatf("with test_mode high snp_sender_ready rose at edge %0d and cpl_sender_ready at edge %0d after rst_n, expected the first",
+                     bypass_snp_edge, bypass_cpl_edge));
+    if (alloc_delay - bypass_alloc_delay != 2)
+      fail($sformatf("alloc_ready rose %0d cycles after rst_n, and %0d with test_mode high bypassing the synchronizer",
+                     alloc_delay, bypass_alloc_delay));
+
+    // traffic after the bypassed reset, still in test mode
+    t0 = cyc + 10;
+    for (int j = 0; j < 8; j++) begin
+      r = make_request(j % NUM_BANKS, 2);
+      r.script[r.cores[0]].push_back(j % 2 ? REPLY_NACK : REPLY_ACK_DATA);
+      r.script[r.cores[0]].push_back(REPLY_ACK);
+      r.reply_at[r.cores[0]] = t0 + j;
+      send(r);
+    end
+    wait_idle(2000, "traffic after a core reset with test_mode high");
+    @(posedge clk);
+    #(0.2);
+    test_mode = 0;
     check_counters("sender ready", 1);
   endtask
 
@@ -1888,6 +2004,43 @@ module sag_tb;
     join
     result = rdata[2];
     expect_register(CSR_THRESHOLD, 32'(THRESHOLD_DEFAULT), "THRESHOLD after writes at the first two edges after hresetn");
+  endtask
+
+  // with test_mode high hresetn acts directly: a write during it is ignored, and the transfers at the first
+  // three edges after it are all taken
+  task automatic ahb_reset_bypassed();
+    bit writes [$];
+    logic [7:0] addrs [$];
+    logic [31:0] wdata [$];
+    logic [31:0] rdata [$];
+    @(posedge hclk);
+    #(1.0);
+    test_mode = 1;
+    @(posedge hclk);
+    #(1.0);
+    hresetn = 0;
+    u_ahb.write(CSR_THRESHOLD, 32'd9);
+    writes = '{1, 0, 1};
+    addrs = '{CSR_THRESHOLD, CSR_THRESHOLD, CSR_BACKOFF};
+    wdata = '{32'h31, 32'h0, 32'h33};
+    fork
+      begin
+        @(posedge hclk);
+        #(1.0);
+        hresetn = 1;
+      end
+      u_ahb.pipeline(writes, addrs, wdata, rdata);
+    join
+    if (rdata[1] !== 32'h31)
+      fail($sformatf("with test_mode high THRESHOLD written at the first edge after hresetn reads %08h at the second", rdata[1]));
+    expect_register(CSR_THRESHOLD, 32'h31, "THRESHOLD written at the first edge after hresetn with test_mode high");
+    expect_register(CSR_BACKOFF, 32'h33, "BACKOFF written at the third edge after hresetn with test_mode high");
+    @(posedge hclk);
+    #(1.0);
+    test_mode = 0;
+    hclocks(20);
+    model.threshold = 32'h31;
+    model.backoff = 32'h33;
   endtask
 
   task automatic test_ahb_reset();
@@ -1968,6 +2121,8 @@ module sag_tb;
     if (!r.moved)
       fail("four NACKs at THRESHOLD 3 did not move the request");
     model.strict_moves = 0;
+    wait_idle(1000, "THRESHOLD written during core reset");
+    ahb_reset_bypassed();
     write_setting(CSR_THRESHOLD, 4);
     write_setting(CSR_BACKOFF, 16);
     wait_idle(1000, "hresetn");
