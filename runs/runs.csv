@@ -31,3 +31,5 @@ top_signoff 2,sag_top,final,43.7,0,16.2,0,0,31291,22620
 top_signoff signoff 2,sag_top,signoff,47.2,0,4.7,0,0,,19953
 a0_first_pass bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
 a0_first_pass top,sag_top,signoff,62.8,0,16.2,0,0,,20640
+a0_freeze_signoff bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+a0_freeze_signoff top,sag_top,signoff,33.4,0,15.6,0,0,,19122

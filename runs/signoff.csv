@@ -27,15 +27,15 @@ sag_top,bench_rsp_flits_per_kcycle,1000
 sag_top,bench_trackers_in_flight,119
 sag_top,bench_window_end_ns,6536
 sag_top,bench_window_start_ns,1832
-sag_top,cell_area_um2,2740.06
+sag_top,cell_area_um2,2648.94
 sag_top,core_area_um2,57499.3
 sag_top,die_area_um2,58547.7
 sag_top,excepted_endpoints,856
 sag_top,exceptions,12
-sag_top,hold_slack_ns,0.016246
+sag_top,hold_slack_ns,0.015605
 sag_top,max_delays_ns,5.176
 sag_top,period_ns,1.176
-sag_top,setup_slack_ns,0.062826
-sag_top,synth_cells,12059
+sag_top,setup_slack_ns,0.033435
+sag_top,synth_cells,11985
 sag_top,timed_endpoints,17694
-sag_top,wire_length_um,403014
+sag_top,wire_length_um,402128
