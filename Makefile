@@ -175,6 +175,17 @@ endef
 
 $(foreach level,sag_bank sag_top,$(eval $(call level_rules,$(level))))
 
+# congestion maps of each placed level for the run records, from a global route of the placed cells
+PICTURE_RESOLUTION_sag_bank = 0.25
+PICTURE_RESOLUTION_sag_top = 0.6
+
+doc/%_congestion.png: build/%/place/place.odb flow/image.tcl
+	@mkdir -p build/picture_$*
+	IN_DEF=build/$*/place/place.def OUT_DIR=$(CURDIR)/build/picture_$* LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LEFS="$(MACRO_LEFS_$*)" ROUTING_LAYERS=$($*_ROUTING_LAYERS) IMAGE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/picture_$*/image.log 2>&1 || (tail build/picture_$*/image.log; false)
+	cp build/picture_$*/congestion.png $@
+
 # the README's picture of the routed top, at a coarse resolution to keep it small
 doc/layout.png: build/sag_top/final/final.odb flow/image.tcl
 	@mkdir -p build/picture

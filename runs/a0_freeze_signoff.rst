@@ -60,3 +60,11 @@ The project's own checks in the same run::
 
 Not measured: the top's static drop. SRAM slack rests on typical-only
 views with 10% derates and is an estimate.
+
+The congestion maps of the placed levels are kept as
+``doc/sag_bank_congestion.png`` and ``doc/sag_top_congestion.png``
+(``make doc/sag_top_congestion.png``). Macros, the banks and the notch show
+as full. The most loaded routing is the hub beside ``u_bank1`` and
+``u_bank2``, where the wires of the column meet the inner corner; the
+global route of both levels had no overflow, and detailed routing left no
+violation.
