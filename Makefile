@@ -129,7 +129,7 @@ build/$(1)/floorplan/floorplan.odb: build/$(1)/floorplan/inputs.sha256
 # global placement, scan stitching and the first repair
 build/$(1)/place/inputs.sha256: FORCE | build/$(1)/floorplan/floorplan.odb
 	$$(call input_hash,build/$(1)/floorplan/floorplan.def $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
-		flow/place.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
+		flow/place.tcl flow/check_placed.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
 		$($(1)_SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(PNR_VERSION))
 
 build/$(1)/place/place.odb: build/$(1)/place/inputs.sha256

@@ -50,5 +50,7 @@ dict for {flavor count} $flavors {
 }
 close $report
 
+source flow/check_placed.tcl
+
 write_db $out/place.odb
 write_def $out/place.def

@@ -14,3 +14,14 @@ code 1::
 
 The first version crashed on the unmirrored bank, because it found the
 corner bank by its orientation. It now finds the banks by their places.
+
+The placement stage ends with ``flow/check_placed.tcl``, which stops the
+stage on unconstrained endpoints or undefined clocks, a supply that is not
+one connected grid, a supply pin on no net, and a macro outside the die or
+overlapping another. On the placed bank and top it passed; read with an
+empty constraints file in place of the bank's, it stopped the stage::
+
+    placed checks: constraints, 4 macros and both supplies clean
+    Error: t2.tcl, 4 placed checks: constraints leave endpoints unconstrained or clocks undefined
+
+The supply and macro parts were not run on a bad input.
