@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze, from the 46% starting utilization, with 1% for grid alignment
+[[goal]]
+figure = "die_area_um2"
+max = 6980

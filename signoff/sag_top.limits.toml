@@ -11,10 +11,9 @@ ir_drop_pct = 1.5              # the top's share of the 3% static drop per rail
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# the banks' memories are counted by each bank's own power run
 [power.macro_mw]
 fakeram7_128x64 = 3.0
-fakeram7_64x256 = 6.0
-fakeregfile_32x46 = 1.5
 
 # core clock, functional mode
 [[timing.clock]]
@@ -94,3 +93,8 @@ min = 500
 [[goal]]
 figure = "bench_cpl_latency_cycles"
 max = 10
+
+# outline at RTL freeze, from the 46% starting utilization, with 1% for grid alignment
+[[goal]]
+figure = "die_area_um2"
+max = 59130
