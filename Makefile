@@ -250,3 +250,4 @@ FORCE:
 
 include tools/equiv.mk
 include tests/flat_timing.mk
+include eco/eco.mk

@@ -338,13 +338,15 @@ later also wait while ``*_sender_ready`` is low.
    * - completion
      - block
      - directory
-     - 1 to 15
+     - 1 to 15 (A0), 2 to 15 (B0)
      - one completion of one or two beats
 
 The block never holds an RSP flit or DAT beat back, so it returns each
 credit in the cycle after the flit or beat arrives, and eight credits cover
 a credit loop of up to eight cycles at one flit per cycle. The block spends
-a completion credit when it sends beat 0, and beat 1 needs no credit. The
+a completion credit when it sends beat 0, and beat 1 needs no credit.
+Revision B0 keeps the last completion credit for priority completions
+(`Revision B0`_). The
 block's ``snp_sender_ready`` and ``cpl_sender_ready`` are low while the core
 is in reset and high from the first cycle after the synchronized release.
 
@@ -399,7 +401,8 @@ Retry
 A tracker marked for retry is offered to the retry queue, and the queue
 holds at most one entry per tracker and never overflows. When the entry
 has waited ``BACKOFF`` cycles and an SNP credit is available it becomes
-ready. Each cycle the queue picks the oldest ready entry. A completion or
+ready. Each cycle the queue picks the oldest ready entry (A0; revision B0
+picks escalated entries first, see `Revision B0`_). A completion or
 move of the tracker cancels its entry, including a completion whose beat 0
 is taken into the block's output pipeline in the cycle of the pick.
 
@@ -599,7 +602,7 @@ Without contention, the first completion beat is on the pins 8 cycles after
 the last RSP flit or DAT beat of the request is on the pins. The plan allows
 10. Contention means another completion in the output pipeline, a DAT beat
 for the same bank in the cycle of the line buffer read, or no completion
-credit.
+credit (in B0, fewer than two for a normal completion).
 
 The block takes one RSP flit and one DAT beat per cycle and sends one
 completion beat per cycle, so one line every two cycles, with the load
@@ -615,3 +618,54 @@ every clock gate is open, except the four flops of the two reset
 synchronizers, which reset asynchronously and are on no chain. Each chain holds registers of one clock only.
 Chains 0 to 15 run through the banks, four per bank, chains 16 to 18 hold
 the top's ``clk`` registers and chain 19 its ``hclk`` registers.
+
+Revision B0
+-----------
+
+Revision B0 changes two rules of revision A0: the order of retry picks and
+the use of the last completion credit. Everything else in this document
+holds for both revisions.
+
+Retry pick order
+~~~~~~~~~~~~~~~~
+
+An escalated entry is the retry entry of a request in a reserved tracker.
+Each cycle the queue picks the oldest ready escalated entry, and it picks
+the oldest ready normal entry only when no escalated entry is ready. An
+escalated entry is therefore picked ahead of older normal entries, and
+entries of one kind keep their age order.
+
+The kind is chosen from the state of the entries at the start of the
+cycle. If the only ready escalated entry is cancelled in the cycle of a
+pick, by a completion of its tracker whose beat 0 is taken into the
+output pipeline in that cycle, nothing is picked in that cycle. Normal
+entries are picked again from the next cycle.
+
+Completion credits
+~~~~~~~~~~~~~~~~~~
+
+Priority completions are the done completions of reserved trackers
+(``escalated`` set) and all moved completions (status 2). All other
+completions are normal. The block keeps its last completion credit for
+priority completions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - sent only while the credit count is
+   * - beat 0 of a priority completion
+     - 1 or more
+   * - beat 0 of a normal completion
+     - 2 or more
+   * - beat 1 of any completion
+     - any value; it spends no credit
+
+The count is the one defined in `Credits`_: it starts at zero after the
+core reset, rises by one for each ``cpl_credit`` pulse and falls by one for
+each beat 0 sent. A completion whose beat 0 has been sent always sends its
+beat 1. A normal completion that waits for a second credit never holds
+back a priority completion, also not one of a tracker in the same bank,
+so priority completions can pass it on the port. The directory must give
+the block at least 2 completion credits in B0, because with a single
+credit no normal completion is ever sent.

@@ -225,7 +225,8 @@ and not masked, priority class first and round-robin among banks. Beat 0
 needs a completion credit, which it spends; beat 1 does not. The taken beat
 goes to the merge register and from there to the output register. The
 merge register's tracker ID cancels any retry entry of that tracker, and
-suppresses a pick of it in the same cycle.
+suppresses a pick of it in the same cycle. Revision B0 changes which
+displays are offered to this choice (`Revision B0`_).
 
 Settings and counters crossing
 ------------------------------
@@ -237,3 +238,67 @@ settings, places a snapshot of its counters in a register and toggles an
 acknowledgement; the ``hclk`` side, through a synchronizer, takes the
 snapshot and starts the next exchange. Each side restarts the exchange by
 itself after its own reset.
+
+Revision B0
+-----------
+
+Each ECO of revision B0 adds one combinational module and no register.
+A module reads only register outputs and bank pins, and its output takes
+the place of one of those signals at every use, so that the layout change
+can splice it in front of the A0 logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - module (instance)
+     - inputs
+     - output, in place of
+   * - ``sag_retry_escalation`` (``u_retry.u_escalation``)
+     - registers ``entry_valid``, ``entry_ready``, ``entry_escalated``, ``entry_cancel``
+     - ``pick_ready``, in place of ``entry_ready`` in the pick's eligible term
+   * - ``sag_cpl_reserve`` (``u_cpl_merge.u_reserve``)
+     - register ``credits``; bank pins ``cpl_valid``, ``cpl_beat``, ``cpl_priority``
+     - ``bank_offer``, in place of ``bank_valid`` (the banks' ``cpl_valid``) in the merge's eligible term
+
+Pick order
+~~~~~~~~~~
+
+An entry is waiting when its valid, ready and escalated bits are set and
+its cancel bit is clear. While any entry is waiting, ``pick_ready`` masks
+the ready bits of all normal entries, and the age matrix then picks the
+oldest eligible escalated entry as before. The waiting term is taken from
+the registered cancel bits, not from the compare with the merge register
+that cancels an entry in the same cycle, because that compare already
+ends late in the one-cycle pick loop. So in the cycle in which the compare
+cancels the only waiting entry, the normal entries are masked and the
+escalated one is not eligible, and nothing is picked. Its cancel bit is
+set at the end of that cycle, and normal picks resume in the next.
+
+Completion reserve
+~~~~~~~~~~~~~~~~~~
+
+A bank's display is offered to the take only while it shows beat 1, a
+priority beat, or any beat with two or more credits left::
+
+   bank_offer = bank_valid & (bank_beat | bank_priority | credits >= 2)
+
+The A0 credit check (credits above zero before beat 0) and the class
+order stay as they are, so with one credit left only beat 0 of a priority
+completion and beat 1 of any completion are taken. A bank shows its priority holding set whenever that set
+holds a beat, and starts a priority completion while its normal set is
+busy, so a normal completion held back on a display never hides a
+reserved tracker's completion in the same bank.
+
+No flop is added for this ECO, against an estimate of three. The credit
+count is already a register, and the stall is a function of it. A
+registered copy of ``credits >= 2`` would need the count of the next cycle,
+which depends on the take of this cycle, and a copy made from register
+outputs alone could only assume a spend, which would stall normal
+completions at two credits as well. The bank pins must be used in the cycle
+in which the bank shows the beat, so registering them would add a cycle to
+every completion.
+
+Both modules lengthen paths that close with little slack at SS in A0:
+the pick loop, and the top's worst path from a bank's display to the merge.
+The run record "ECO timing headroom" gives the figures.

@@ -225,3 +225,13 @@ completions when one completion credit is left, keeping it for reserved
 trackers. A0 already has the escalated flag in every retry entry and
 separate normal and priority completion paths in every bank, so that
 neither ECO needs a new flop in a bank.
+
+The B0 rules are specified in the interface document, section Revision
+B0, and the logic that makes them in the microarchitecture document,
+section Revision B0. Each ECO is one small combinational module in the
+top, and neither adds a flop, so none joins a clock leaf or a scan chain
+(ECO 2 was estimated at three flops). ECO 1 lengthens the one-cycle pick
+loop by about six cell levels, and ECO 2 puts one gate on the top's worst
+A0 path, from a bank's display to the merge. Both close at SS in place
+only with low-threshold cells, and ECO 2 then with no margin, as the run
+record "ECO timing headroom" shows.

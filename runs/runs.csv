@@ -33,3 +33,11 @@ a0_first_pass bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
 a0_first_pass top,sag_top,signoff,62.8,0,16.2,0,0,,20640
 a0_freeze_signoff bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
 a0_freeze_signoff top,sag_top,signoff,33.4,0,15.6,0,0,,19122
+eco_headroom eco1 synth,sag_top,synth,,,,,,19594.6,11952
+eco_headroom b0 synth,sag_top,synth,,,,,,19592.8,11946
+eco_headroom eco1 splice RVT,sag_top,final (ECO estimate),-44.0,,,,,,
+eco_headroom eco1 splice LVT,sag_top,final (ECO estimate),32.3,,,,,,
+eco_headroom eco1 splice SLVT,sag_top,final (ECO estimate),32.3,,,,,,
+eco_headroom b0 splice RVT,sag_top,final (ECO estimate),-44.0,,,,,,
+eco_headroom b0 splice LVT,sag_top,final (ECO estimate),-5.8,,,,,,
+eco_headroom b0 splice SLVT,sag_top,final (ECO estimate),0.5,,,,,,
