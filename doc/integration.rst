@@ -4,36 +4,193 @@ Dewpoint-SAG integration notes
 The block is delivered as ``sag_top`` with four ``sag_bank`` partitions
 inside it. The chip places one copy beside each of the 32 directory
 slices, with the directory in the notch of the block's L outline. These
-notes list what the chip, the mesh stop and the directory must provide.
+notes list what the chip, the mesh stop and the directory must provide,
+and what the block hands over with each revision.
+
+Outline and pins
+----------------
+
+The outline is an L in a box of 214.272 um by 273.24 um. The notch, the
+northeast quarter above y = 136.62 um and east of x = 107.136 um, belongs
+to the directory. The block routes on M1 to M7, and M8 and above are free
+for the chip over the whole outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+     - span along the edge (um)
+   * - ``alloc_*`` (90)
+     - notch west edge, x = 107.136
+     - M4, M6
+     - y = 138.8 to 176.4
+   * - ``cpl_*`` (291)
+     - notch south edge, y = 136.62
+     - M5, M7
+     - x = 109.3 to 212.1
+   * - ``rsp_*``, ``dat_*``, ``snp_*`` (441)
+     - south edge, y = 0
+     - M5, M7
+     - x = 84.1 to 130.1
+   * - AHB-Lite, clocks, resets, scan
+     - west edge, x = 0
+     - M4, M6
+     - y = 83.2 to 94.8
+
+The pins on the notch edges stop 0.1 um short of the edge and are
+0.192 um deep, so the directory's wires reach into the outline by 0.1 um.
+The abstract leaves a slot of each pin's width through its obstruction for
+this. Pins on the outer edges touch the edge.
+
+The order of the directory's and the mesh's pins is given in two tables
+that ``make pin-order`` writes from the final layout of revision A0:
+``doc/pin_order_directory.csv`` and ``doc/pin_order_mesh.csv``. Each row
+gives the pin, its direction, edge and layer, the position of its centre
+along the edge (x on the south and notch south edges, y on the notch west
+edge) and its order
+along that edge, counted from 1 west to east or south to north. The pins
+of revision B0 must be the same: ``make pin-order-check-b0`` writes the
+tables again from the B0 layout and fails on any pin whose edge, layer,
+position or order differs.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, with pins on its M7 straps. The
+chip must run M8 straps east to west over the whole outline, each net at a
+20 um pitch, VDD at y = 10 um + 20 k and VSS at y = 20 um + 20 k, and
+join them to the block's M7 straps of the same net by V7 where they cross.
+That gives 210 VDD and 190 VSS feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M7 strap centres (um)
+     - strap width
+     - M7 strap extent
+   * - VDD
+     - x = 3.168 + 10.8 k, k = 0 to 19
+     - 0.544 um
+     - y = 1.07 to 272.17 west of the notch, to 136.26 below it
+   * - VSS
+     - x = 2.080 + 10.8 k, k = 0 to 19
+     - 0.544 um
+     - as VDD
+
+The 3% static drop of each rail is shared as 1.5% inside a bank and 1.5%
+on the top, measured from the M8 feed points. The chip's grid above M8
+must keep its own drop out of that budget. Each bank's own drop is 1.24%
+in the sign-off run "Sign-off of revision A0 at RTL freeze".
+The top's drop with these feed points has not been measured, because
+sign-off stops before it (see Not analysed).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+     - source
+     - clock tree path at SS, TT, FF (ps)
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - the chip's core clock, balanced with the mesh stop and the directory
+     - 302 to 379, 229 to 283, 187 to 231
+   * - ``hclk``
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - the AHB-Lite fabric, asynchronous to ``clk``
+     - 133 to 150, 99 to 110, 80 to 90
+
+Both clocks enter on the west edge. The clock tree paths are the shortest
+and longest of the hand-off Liberty of revision A0 (``make handoff-a0``) at
+a 20 ps slew on the clock pin. The port budgets below count from the mean
+register arrival inside that range, so the chip's tree must bring ``clk``
+to the block's pin early by it, as for any block with its own tree. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps in every mode.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and may be released
-at any time; each is synchronized inside the block. ``rst_n`` must be low
-for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk``
-cycles, with the clocks running.
+at any time; each is synchronized inside the block. Both clocks must run
+during a reset.
 
-Both ends of every credit channel must be reset together: the mesh stop's
-RSP, DAT and SNP logic with ``rst_n``, and the directory's allocation and
-completion logic with ``rst_n``. A core reset drops every request in
-flight, so a directory that is not reset with the block would wait for
-ever on them. The two ends may leave reset in different cycles, because
-credits are only returned while the sender's ``*_sender_ready`` is high.
-The mesh stop must drive ``rsp_sender_ready`` and ``dat_sender_ready`` from
-a register that is low during its own reset, and must return its SNP
-credits only while ``snp_sender_ready`` is high; the directory does the same
-with ``cpl_sender_ready``.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - must be reset with it
+     - ready again
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the mesh stop's RSP, DAT and SNP logic and the directory's allocation and completion logic
+     - ``snp_sender_ready`` and ``cpl_sender_ready`` at the third ``clk`` edge after ``rst_n`` rises, ``alloc_ready`` about 36 cycles after it
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - nothing; traffic goes on
+     - the third ``hclk`` edge after ``hresetn`` rises takes the first AHB transfer
+
+Both ends of every credit channel must be reset together with ``rst_n``.
+A core reset drops every request in flight, so a directory that is not
+reset with the block would wait for ever on them. The two ends may leave
+reset in different cycles, because credits are only returned while the
+sender's ``*_sender_ready`` is high. The interface specification, section
+Resets, gives what each reset clears.
 
 Credits and flow control
 ------------------------
 
-The block gives 8 RSP and 8 DAT credits after reset and never holds a flit
-back. The mesh stop's credit loop, from ``rsp_credit`` or ``dat_credit`` on
-the pins to the next flit on the pins, must be at most 8 cycles for full
-throughput. The mesh stop may give the block 1 to 15 SNP credits and the
-directory 1 to 15 completion credits. One completion credit covers one
-completion of one or two beats.
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - sender
+     - sender ready, driven by the sender
+     - credit return
+     - initial credits
+   * - RSP
+     - mesh stop
+     - ``rsp_sender_ready``
+     - ``rsp_credit`` from the block
+     - 8
+   * - DAT
+     - mesh stop
+     - ``dat_sender_ready``
+     - ``dat_credit`` from the block
+     - 8
+   * - SNP
+     - block
+     - ``snp_sender_ready``
+     - ``snp_credit`` from the mesh stop
+     - 1 to 15
+   * - completion
+     - block
+     - ``cpl_sender_ready``
+     - ``cpl_credit`` from the directory
+     - 1 to 15 (A0), 2 to 15 (B0)
+
+Every sender starts at zero credits after its reset, and a receiver returns
+its initial credits, one a cycle, only while the sender's ready is high.
+The mesh stop must drive ``rsp_sender_ready`` and ``dat_sender_ready``
+from a register that is low during its own reset, and must return SNP
+credits only while ``snp_sender_ready`` is high. The directory must return
+completion credits only while ``cpl_sender_ready`` is high.
+
+The block never holds an RSP flit or DAT beat back. The mesh stop's credit
+loop, from ``rsp_credit`` or ``dat_credit`` on the pins to the next flit on
+the pins, must be at most 8 cycles for full throughput. One completion
+credit covers one completion of one or two beats. Allocation is a
+valid and ready handshake, and ``alloc_ready`` is low during the core's
+reset and the initialization after it.
 
 The directory must not allocate a tracker before it has received the
 completion that frees it, must send responses for a tracker only from the
@@ -47,40 +204,33 @@ Timing at the ports
    :header-rows: 1
 
    * - ports
-     - budget outside the block
-   * - ``rsp_*``, ``dat_*`` inputs
+     - input delay
+     - output delay
+   * - mesh inputs (``rsp_*``, ``dat_*`` and ``snp_credit``)
      - 470 ps
-   * - ``snp_*`` outputs
+     -
+   * - mesh outputs (``snp_*``, ``rsp_credit`` and ``dat_credit``)
+     -
      - 530 ps
    * - ``alloc_*``, ``cpl_*``
-     - 420 ps each way
+     - 420 ps
+     - 420 ps
    * - AHB-Lite
      - 2.0 ns of the 4 ns ``hclk`` period
+     - 2.0 ns
    * - scan ports in functional mode
      - 40% of the period
+     - 40% of the period
+   * - every port in scan shift
+     - 3 ns of the 10 ns period
+     - 3 ns
 
-The budgets count from the mean arrival of ``clk`` (or ``hclk``) at the
-block's registers. Outside drivers are taken as ``BUFx4_ASAP7_75t_R`` and
-loads as 10 fF. In scan shift the tester has 3 ns of the 10 ns period at
-every port.
-
-Pins
-----
-
-Completion pins lie on the notch's south edge and allocation pins on the
-notch's west edge near the inner corner, facing the directory. Mesh RSP,
-DAT and SNP pins lie on the south edge toward the mesh stop. AHB-Lite,
-clocks, resets and scan pins lie on the west edge. The pin orders for the
-directory and mesh owners are written by the flow with the layout
-databases.
-
-Power
------
-
-The top's M7 straps are fed where they cross the chip's M8 straps, which
-must be placed at a 20 um pitch over the whole outline. The block's static
-drop budget is 1.5% inside the banks and 1.5% on the top, so the chip's
-grid above M8 must hold its own share below the chip's total.
+These are the specification's budgets outside the block. They count from
+the mean arrival of ``clk`` (or ``hclk``) at the block's registers, which
+the SDC expresses by a reference pin on the register nearest that mean.
+Outside drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 10 fF. The
+resets' assertion is bounded to one period of their clock and has no hold
+check.
 
 Test
 ----
@@ -89,3 +239,139 @@ Test
 up to 100 MHz on ``clk`` and ``hclk`` from their own pins. There are 20
 chains; chain 19 holds the ``hclk`` registers and the others the ``clk``
 registers, so the tester shifts both clocks together at the same rate.
+
+Hand-off views
+--------------
+
+``make handoff-a0`` builds the views of both levels into
+``build/handoff/a0/sag_top/`` and ``build/handoff/a0/sag_bank/``, and
+``make handoff-b0`` builds those of revision B0 into ``build/handoff/b0/``
+from the B0 top and the unchanged bank. Each target ends with the checks
+below and, for the top, with the pin-order comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - corners or modes
+     - notes
+   * - layout
+     - ``LEVEL.gds``
+     -
+     - cells and, in the top, the banks merged in; the SRAMs are empty
+   * - abstract
+     - ``LEVEL.lef``
+     -
+     - pins as in the layout; every used layer blocked over the outline (the top M1 to M7, the bank M1 to M6), the notch left free
+   * - timing model
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - functional mode; each written in a session of its own and without outside drivers
+   * - netlist
+     - ``LEVEL.v``
+     -
+     - the routed netlist with fill and tap cells; the top instantiates ``sag_bank``
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - one per corner
+     - the kit has one set of extraction rules, so the three carry the same values, as sign-off's do
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - functional, scan shift
+     - as signed off, with drivers and loads; reference pins chosen at SS; times in ps, loads in fF
+   * - pin orders
+     - ``pin_order_directory.csv``, ``pin_order_mesh.csv``
+     -
+     - top only
+
+Every SRAM has a typical view only, which all three corners use with
+derates of 10% early and late. Slack at the SRAM pins, inside the banks
+and at the top's header store, is therefore an estimate.
+
+The checks compare the abstract's pins with the layout's (name, layer and
+shape), its size with the outline's box, and keep its obstructions inside
+the outline. They compare the GDS's top cell with the outline, each
+Liberty file's pins with the layout's and its operating conditions with
+the kit's, and require the longest clock tree path to fall from SS to TT
+to FF. Each SPEF must hold every routed net of the layout, and the three
+SPEFs must agree within 0.1% on every net. The netlist is then read back
+in OpenROAD with the views at each corner in functional mode, and at SS
+in scan shift, and every warning from the SDC, the SPEF, the Liberty or
+the abstract fails the check. For revision A0 the read-back gave these
+setup and hold slacks (ps), against those of the sign-off run "Sign-off of
+revision A0 at RTL freeze" in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS setup
+     - TT setup
+     - FF setup
+     - SS hold
+     - FF hold
+   * - ``sag_top``
+     - 32.4 (33.4)
+     - 301.8 (296.7)
+     - 392.7 (386.9)
+     - 48.8 (49.1)
+     - 16.1 (15.6)
+   * - ``sag_bank``
+     - 27.7 (39.1)
+     - 174.5 (175.8)
+     - 228.2 (229.0)
+     - 35.2 (34.7)
+     - 12.6 (11.8)
+
+The bank's SS setup is 11 ps lower in the read-back, on the same path,
+with each cell a little slower than in sign-off's own extraction and
+timing.
+
+Not analysed
+------------
+
+Crosstalk is not analysed. The router's crosstalk repair is off, and no
+noise or crosstalk delay check has been run. The 256-bit DAT bus and the
+completion data run long and parallel through the hub. The only figures
+are the parallel runs that ``flow/parallel_runs.py`` finds in the final
+DEF of revision A0 (``make parallel-runs-a0``). It follows each bus from
+its ports, registers and bank pins through repeaters, and counts two wires
+as adjacent when they lie on one layer, in one direction, with centre
+lines 0.5 to 1.5 track pitches apart, so on the next track and never the
+one beyond. The parallel run is the overlap of their extents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - nets
+     - longest parallel run
+     - pairs over 25 um
+     - pairs over 50 um
+   * - DAT
+     - 2,969
+     - 53.0 um on M5, bits 15 and 80 from the south pins toward the port registers
+     - 80
+     - 4
+   * - completion
+     - 4,066
+     - 48.5 um on M7 in the hub, bank 3's bit 86 beside its mask copy bit 19
+     - 50
+     - 0
+
+No pair runs side by side for 100 um or more, since repeaters and layer
+changes break the runs, but the coupling of these pairs has not been
+computed.
+
+The timing of the SRAMs rests on their typical-only views with derates,
+as stated above, and is an estimate.
+
+The top's static drop has not been measured. Sign-off stops before it on
+the locked macro powers of the banks' memories, which lie inside the
+hardened banks.
+
+In scan shift, ``scan_en`` holds every clock gate's test enable at 1, and
+OpenSTA then passes no clock through the gate. A timer of that kind leaves
+the registers behind clock gates untimed in shift mode, and so the port
+paths whose reference pin is such a register. Sign-off's timer times them.
