@@ -67,7 +67,7 @@ endef
 
 .PHONY: all sag_bank sag_top check check-sag_bank check-sag_top ci-place ci-floorplan-check clean FORCE \
 	$(foreach level,sag_bank sag_top,$(foreach stage,$(STAGES),$(level)-$(stage))) sag_bank-views signoff \
-	signoff-sag_bank signoff-sag_top signoff-checks
+	signoff-sag_bank signoff-sag_top signoff-checks sag_top-macro-clock
 STAGES = synth floorplan place cts grt route fix final gds
 all: sag_bank sag_top
 
@@ -166,7 +166,10 @@ $(call layout_stage,$(1),fix,route,flow/fix.tcl,$(HOLD_MARGIN) $(DONT_USE) $($(1
 $(call layout_stage,$(1),final,fix,flow/final.tcl,$(FILL_CELLS))
 
 # GDS of the final layout with the cells' and blocks' layouts
-build/$(1)/final/$(1).gds: build/$(1)/final/final.odb flow/gds.py $(GDS_CELLS_$(1))
+build/$(1)/final/gds.sha256: FORCE | build/$(1)/final/final.odb $(GDS_CELLS_$(1))
+	$$(call input_hash,build/$(1)/final/$(1).def flow/gds.py $(GDS_CELLS_$(1)),$(CELL_GDS) $(GDS_ALLOW_EMPTY))
+
+build/$(1)/final/$(1).gds: build/$(1)/final/gds.sha256
 	IN_DEF=build/$(1)/final/$(1).def OUT_GDS=$$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" \
 	GDS_FILES="$(CELL_GDS) $(GDS_CELLS_$(1))" TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(KLAYOUT) -zz -r flow/gds.py > build/$(1)/final/gds.log 2>&1 || (tail build/$(1)/final/gds.log; false)
@@ -193,6 +196,14 @@ doc/layout.png: build/sag_top/final/final.odb flow/image.tcl
 	MACRO_LEFS="$(MACRO_LEFS_sag_top)" ROUTING_LAYERS=$(sag_top_ROUTING_LAYERS) IMAGE_RESOLUTION=0.6 \
 	ROUTED=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/picture/image.log 2>&1 || (tail build/picture/image.log; false)
 	cp build/picture/layout.png $@
+
+# clock arrival at the top's header macros against its registers, on the final layout at each corner
+build/sag_top/final/macro_clock.rpt: build/sag_top/final/final.odb flow/macro_clock.tcl
+	IN_DB=build/sag_top/final/final.odb SPEF=build/sag_top/final/final.spef SDC_FILE=constraints/sag_top.sdc \
+	OUT_DIR=$(@D) $(call corner_env,sag_top) MACRO_PINS="$(sag_top_CTS_LATE_MACRO_PINS)" \
+	$(PNR) flow/macro_clock.tcl > $(@D)/macro_clock.log 2>&1 || (tail $(@D)/macro_clock.log; false)
+	@cat $@
+sag_top-macro-clock: build/sag_top/final/macro_clock.rpt
 
 # abstract and timing views of the routed bank, one corner a session
 $(BANK_VIEWS)/inputs.sha256: FORCE | build/sag_bank/final/final.odb
@@ -250,4 +261,5 @@ FORCE:
 
 include tools/equiv.mk
 include tests/flat_timing.mk
+include flow/handoff.mk
 include eco/eco.mk

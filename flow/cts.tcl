@@ -43,9 +43,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $mended gated clocks given a leaf buffer"
 
-# Each SRAM clock pin gets a buffer of its own beside the leaf buffer nearest to it, fed from the same net, so that
-# it is clocked with the registers of that leaf. Only leaves whose way up to the clock port passes buffers and
-# inverters alone are taken, because a leaf behind a clock gate would gate the SRAM's clock too.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from a net of the tree. Only nets whose way up to the
+# clock port passes buffers and inverters alone may feed it, because a net behind a clock gate would gate the SRAM's
+# clock too.
 proc ungated {inst} {
     while 1 {
         set net [[$inst findITerm A] getNet]
@@ -56,37 +56,68 @@ proc ungated {inst} {
         set inst $driver
     }
 }
-set leaves {}
+set feeds {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]} continue
     set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend leaves $inst; break }
-    }
+    if {$output ne "NULL" && [ungated $inst]} { lappend feeds $output }
 }
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set macro_buffers {}
 foreach iterm $late_pins {
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach leaf $leaves {
-        if {![ungated $leaf]} continue
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
-    }
-    if {$best eq ""} { error "cts: no ungated leaf for [[$iterm getInst] getName]" }
     set name [[$iterm getInst] getName]_clock
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set pin_net [odb::dbNet_create $block ${name}_net]
     $pin_net setSigType CLOCK
     [$buffer findITerm Y] connect $pin_net
     $iterm connect $pin_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s hung on the leaf of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    lappend macro_buffers $buffer [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+if {[llength $macro_buffers]} { detailed_placement }
+
+# The leaves lie tens of microns from the macros, and the wire from the nearest one clocked the SRAMs about 30 ps
+# after the registers. Of the twelve tree nets nearest to each buffer and the tree's buffer sizes, the pair that
+# brings the SRAM's arrival at the slow corner closest to the registers' mean is kept.
+set ::clock_tree_built 1
+set slow [lindex $::env(CORNERS) 0]
+proc gap_to_mean {pin corner} {
+    estimate_parasitics -placement
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    if {![regexp {\((\S+) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} { error "cts: no clock reaches $pin" }
+    expr {($early + $late) / 2 - [mean_clock_arrival $clock $corner]}
+}
+foreach {buffer pin} $macro_buffers {
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    set ranked {}
+    foreach net $feeds {
+        set distance ""
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] cell_x cell_y
+            set reach [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+            if {$distance eq "" || $reach < $distance} { set distance $reach }
+        }
+        lappend ranked [list $distance $net]
+    }
+    if {![llength $ranked]} { error "cts: no ungated tree net for $pin" }
+    set best_gap ""
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 11] {
+        set net [lindex $entry 1]
+        $input connect $net
+        foreach master $::env(CTS_BUFFERS) {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            set gap [gap_to_mean $pin $slow]
+            if {$best_gap eq "" || abs($gap) < abs($best_gap)} { lassign [list $gap $net $master] best_gap best_net best_master }
+        }
+        $input disconnect
+    }
+    $input connect $best_net
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    puts [format "cts: %s fed from %s by %s, %+.1f ps from the registers' mean at %s" $pin [$best_net getName] \
+        $best_master $best_gap $slow]
 }
 global_connect
 

@@ -38,6 +38,10 @@ for name in sorted(missing):
 out = pya.Layout()
 out.dbu = layout.dbu
 out.create_cell(top.name).copy_tree(top)
-out.write(os.environ["OUT_GDS"])
+
+# GDS records carry the write time unless told not to, and a rewrite of an unchanged layout must give the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+out.write(os.environ["OUT_GDS"], save)
 print(f"gds: {top.name} with {len(top.called_cells())} cells, {len(missing)} without layout")
 sys.exit(1 if missing else 0)

@@ -5,13 +5,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and straps
-# The M7 straps run over the banks too, and the chip's M8 straps feed them at their crossings.
+# The M7 straps run over the banks too, and the chip's M8 straps feed them at their crossings. Each bank's current
+# comes up through its M6 pins, so the M7 straps stand at 5.4 um, and every pin lies within 2.7 um of a strap of its
+# net. The offset keeps them 1.6 um clear of the banks' pin edges, where straps blocked the router's way to the pins.
 define_pdn_grid -name top -pins {M7}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.92
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

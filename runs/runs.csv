@@ -41,3 +41,7 @@ eco_headroom eco1 splice SLVT,sag_top,final (ECO estimate),32.3,,,,,,
 eco_headroom b0 splice RVT,sag_top,final (ECO estimate),-44.0,,,,,,
 eco_headroom b0 splice LVT,sag_top,final (ECO estimate),-5.8,,,,,,
 eco_headroom b0 splice SLVT,sag_top,final (ECO estimate),0.5,,,,,,
+top_ir 1,sag_top,route,,,,,162,,
+top_macro_clock 1,sag_top,final,30.4,0,17.0,0,0,,
+top_macro_clock 2,sag_top,final,39.2,0,16.9,0,0,31103,19908
+top_macro_clock signoff 2,sag_top,signoff,48.8,0,14.9,0,,,19908
