@@ -28,7 +28,7 @@ TOP_EQUIV_STAGE = $(if $(filter $(TOP_FINAL_DEF),$(TOP_EQUIV_DEF)),final,place)
 equiv_comma := ,
 equiv_list = $(subst ' ','$(equiv_comma) ',$(strip $(foreach item,$(1),'$(item)')))
 
-# $(call equiv_check,LEVEL,STAGE,DEF) writes the layout's netlist and the reference, and proves them equal. The
+# $(call equiv_check,LEVEL,STAGE,DEF[,RTL]) writes the layout's netlist and the reference, and proves them equal. The
 # checker refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
 # inputs in in/. Where the reference holds x from the RTL (undriven bits, full_case and the like), an x of the
 # reference may take any value, as the reference writer asks.
@@ -43,8 +43,8 @@ define equiv_check
 		-o $$dir/in/netlist.v > $$dir/ports.log 2>&1 || fail "$$(tail -1 $$dir/ports.log)"; \
 	gatesyn ref --top $(1) --threads $(EQUIV_THREADS) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \
 		$(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
-		--findings $$dir/in/reference.findings -o $$dir/in/reference.v $(RTL_FILES) > $$dir/reference.log 2>&1 \
-		|| fail "no reference, see $$dir/reference.log"; \
+		--findings $$dir/in/reference.findings -o $$dir/in/reference.v $(or $(4),$(RTL_FILES)) \
+		> $$dir/reference.log 2>&1 || fail "no reference, see $$dir/reference.log"; \
 	golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/in/reference.findings && golden_x=dont_care; \
 	sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS_$(1)))|" \
@@ -63,7 +63,7 @@ define equiv_check
 	esac
 endef
 
-.PHONY: ci-equiv equiv-bank equiv-top
+.PHONY: ci-equiv equiv-bank equiv-top equiv-eco1 equiv-b0
 
 # the bank's placed netlist, in CI
 ci-equiv: | build/sag_bank/place/place.odb
@@ -74,3 +74,13 @@ equiv-bank:
 
 equiv-top:
 	$(call equiv_check,sag_top,$(TOP_EQUIV_STAGE),$(TOP_EQUIV_DEF))
+
+# Each ECO layout is proved against the RTL of its patched tree, in the order of the tree's design.json.
+equiv_tree_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(1)/design.json)
+
+equiv-eco1:
+	$(call equiv_check,sag_top,eco1,build/eco/eco1/layout/sag_top.def,$(call equiv_tree_rtl,build/eco/eco1/tree))
+
+equiv-b0:
+	$(call equiv_check,sag_top,b0,build/eco/b0/layout/sag_top.def,$(call equiv_tree_rtl,build/eco/b0/tree))
