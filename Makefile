@@ -263,3 +263,4 @@ include tools/equiv.mk
 include tests/flat_timing.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/layout.mk
