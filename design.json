@@ -66,11 +66,11 @@
       "+test=escalation",
       "+test=core_reset",
       "+test=sender_ready",
-      "+test=ahb_reset",
+      "+test=registers+ahb_reset",
       "+test=reset_sweep",
-      "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=full_occupancy"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

@@ -216,35 +216,35 @@ module sag_tb;
   bit                     dat_pins_error = 0;
   int                     rsp_held = 0;
   int                     dat_held = 0;
-  int                     rsp_ready_delay = 0;
-  int                     dat_ready_delay = 0;
+  int                     rsp_ready_delay;
+  int                     dat_ready_delay;
   int                     rsp_ready_wait = 0;
   int                     dat_ready_wait = 0;
 
   // beats for a free tracker, sent whenever no queued beat is due; the block drops them
-  int                     dat_fill = -1;
+  int                     dat_fill;
 
   // mesh: SNP receiver
-  int snp_depth = 15;
+  int snp_depth;
   int snp_initial_left = 0;
   int snp_return_q [$];
-  int snp_return_min = 1;
-  int snp_return_max = 3;
-  bit snp_hold = 0;
-  int snp_rx_delay = 0;
+  int snp_return_min;
+  int snp_return_max;
+  bit snp_hold;
+  int snp_rx_delay;
   int snp_rx_wait = 0;
   bit snp_rx_on = 0;
 
   // core replies
-  int  reply_min = 4;
-  int  reply_max = 30;
-  int  beat_min = -8;
-  int  beat_max = 20;
-  int  late_beats = 150;
-  bit  random_replies = 0;
-  int  nack_percent = 20;
-  int  data_percent = 40;
-  int  max_nacks = 6;
+  int  reply_min;
+  int  reply_max;
+  int  beat_min;
+  int  beat_max;
+  int  late_beats;
+  bit  random_replies;
+  int  nack_percent;
+  int  data_percent;
+  int  max_nacks;
 
   // directory: allocation sender and completion receiver
   sag_request           alloc_r_q [$];
@@ -255,13 +255,13 @@ module sag_tb;
   int                   serial = 0;
   int                   next_tag = 0;
   int                   last_freed [NUM_BANKS] = '{default: -1};
-  int cpl_depth = 15;
+  int cpl_depth;
   int cpl_initial_left = 0;
   int cpl_return_q [$];
-  int cpl_return_min = 1;
-  int cpl_return_max = 3;
-  bit cpl_hold = 0;
-  int cpl_rx_delay = 0;
+  int cpl_return_min;
+  int cpl_return_max;
+  bit cpl_hold;
+  int cpl_rx_delay;
   int cpl_rx_wait = 0;
   bit cpl_rx_on = 0;
   sag_request release_request;
@@ -272,21 +272,21 @@ module sag_tb;
   int         dat_held_at_ready = 0;
 
   // checks on the reissue stream
-  bit                   strict_groups = 0;
+  bit                   strict_groups;
   int                   group_left [$];
   logic [TRACKER_W-1:0] group_id = '0;
-  int                   pick_gap = 0;
+  int                   pick_gap;
   int                   last_snp_cycle [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   last_snp_core [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   run_start [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
-  int                   reissue_floor = 0;
+  int                   reissue_floor;
 
   // traffic generators
-  bit workload_on = 0;
+  bit workload_on;
   int workload_bank = 0;
-  bit random_on = 0;
-  int random_rate = 30;
-  int random_big_left = 0;
+  bit random_on;
+  int random_rate;
+  int random_big_left;
 
   // statistics
   longint rsp_sent = 0;
@@ -2445,28 +2445,209 @@ module sag_tb;
     check_counters("random", 0);
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "nack": test_nack();
-      "nack_race": test_nack_race();
-      "escalation": test_escalation();
-      "core_reset": test_core_reset();
-      "sender_ready": test_sender_ready();
-      "ahb_reset": test_ahb_reset();
-      "reset_sweep": test_reset_sweep();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  // trackers that hold their own request; a normal tracker waiting for its moved completion is not counted
+  function automatic int trackers_holding();
+    int held;
+    held = 0;
+    for (int i = 0; i < NUM_BANKS * TRACKERS_PER_BANK; i++)
+      if (model.owner[i] != null && model.owner[i].current_id() == TRACKER_W'(i))
+        held++;
+    return held;
+  endfunction
+
+  // all 128 trackers in flight: two requests of each bank move to its reserved trackers, and the directory then
+  // allocates every normal tracker again while the moved requests wait for their reissues
+  task automatic test_full_occupancy();
+    sag_request r;
+    sag_request moved [$];
+    int t0;
+    int base;
+    int start;
+    int held;
+    int peak;
+    int peak_cycle;
+    int full_cycles;
+    int release_at;
+    int a;
+    bit sampling;
+    write_setting(CSR_THRESHOLD, 1);
+    write_setting(CSR_BACKOFF, 4);
+    model.strict_moves = 1;
+    peak = 0;
+    peak_cycle = -1;
+    full_cycles = 0;
+    sampling = 1;
+    fork
+      while (sampling) begin
+        @(posedge clk);
+        #(0.3);
+        held = trackers_holding();
+        if (held == NUM_BANKS * TRACKERS_PER_BANK)
+          full_cycles++;
+        if (held > peak) begin
+          peak = held;
+          peak_cycle = cyc;
+        end
+      end
+    join_none
+
+    // two NACKs each at THRESHOLD 1, then the answer that makes the request quiet; the first request of each
+    // bank also brings its line into the move
+    t0 = cyc + 10;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int i = 0; i < RESERVED_PER_BANK; i++) begin
+        a = 32 * bank + 8 * i;
+        base = t0 + 6 * (RESERVED_PER_BANK * bank + i);
+        r = make_request_on(bank, '{a, a + 1, a + 2}, bank * TRACKERS_PER_BANK + i);
+        r.script[a].push_back(i == 0 ? REPLY_DATA_EARLY : REPLY_ACK);
+        r.reply_at[a] = base + 2;
+        for (int j = 1; j < 3; j++) begin
+          r.script[a + j].push_back(REPLY_NACK);
+          r.script[a + j].push_back(REPLY_ACK);
+          r.reply_at[a + j] = base + j - 1;
+        end
+        r.reissue_delay = 500;
+        moved.push_back(r);
+        send(r);
+      end
+    end
+    start = cyc;
+    foreach (moved[i]) begin
+      while (cyc - start < 2000 && !(moved[i].reserved_known && moved[i].moved_cpl_seen))
+        @(posedge clk);
+      if (!(moved[i].reserved_known && moved[i].moved_cpl_seen))
+        fail($sformatf("%s not moved to a reserved tracker within %0d cycles", moved[i].name(), cyc - start));
+    end
+
+    // the directory takes every normal tracker again, and their answers wait until all are allocated
+    release_at = cyc + 2 * NUM_BANKS * NORMAL_PER_BANK + 40;
+    for (int i = 0; i < NORMAL_PER_BANK; i++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        r = make_request(bank, 2, bank * TRACKERS_PER_BANK + i);
+        if (r == null) begin
+          fail($sformatf("tracker %0d not free for the directory", bank * TRACKERS_PER_BANK + i));
+          continue;
+        end
+        r.script[r.cores[0]].push_back(REPLY_ACK_DATA);
+        r.reply_at[r.cores[0]] = release_at + i;
+        r.reply_at[r.cores[1]] = release_at + i;
+        send(r);
+      end
+    end
+
+    // with every tracker busy, an allocation of a busy one is dropped
+    while (alloc_r_q.size() > 0 && cyc < release_at)
+      @(posedge clk);
+    send_bad_alloc(range(0, NUM_BANKS - 1) * TRACKERS_PER_BANK + range(0, NORMAL_PER_BANK - 1), 1);
+
+    wait_idle(5000, "full occupancy");
+    sampling = 0;
+    $display("full occupancy: peak %0d trackers at cycle %0d, all %0d held for %0d cycles", peak, peak_cycle,
+             NUM_BANKS * TRACKERS_PER_BANK, full_cycles);
+    $display("FIGURE trackers_peak %0d", peak);
+    if (peak != NUM_BANKS * TRACKERS_PER_BANK)
+      fail($sformatf("at most %0d trackers were in flight at once, expected all %0d", peak, NUM_BANKS * TRACKERS_PER_BANK));
+    foreach (moved[i])
+      if (!moved[i].done || !moved[i].moved)
+        fail($sformatf("%s: done %0d, moved %0d", moved[i].name(), moved[i].done, moved[i].moved));
+    model.strict_moves = 0;
+    write_setting(CSR_THRESHOLD, 4);
+    write_setting(CSR_BACKOFF, 16);
+    check_counters("full occupancy", 1);
+  endtask
+
+  // the knobs of the mesh, core and directory models, as every test finds them
+  function automatic void bench_defaults();
+    rsp_ready_delay = 0;
+    dat_ready_delay = 0;
+    dat_fill = -1;
+    snp_depth = 15;
+    snp_return_min = 1;
+    snp_return_max = 3;
+    snp_hold = 0;
+    snp_rx_delay = 0;
+    reply_min = 4;
+    reply_max = 30;
+    beat_min = -8;
+    beat_max = 20;
+    late_beats = 150;
+    random_replies = 0;
+    nack_percent = 20;
+    data_percent = 40;
+    max_nacks = 6;
+    cpl_depth = 15;
+    cpl_return_min = 1;
+    cpl_return_max = 3;
+    cpl_hold = 0;
+    cpl_rx_delay = 0;
+    strict_groups = 0;
+    pick_gap = 0;
+    reissue_floor = 0;
+    workload_on = 0;
+    random_on = 0;
+    random_rate = 30;
+    random_big_left = 0;
+    test_mode = 0;
+    model.strict_moves = 0;
+  endfunction
+
+  // the next test of a run starts as from power-up: both resets together, then the bench's defaults
+  task automatic restart();
+    @(posedge clk);
+    #(0.2);
+    rst_n = 0;
+    hresetn = 0;
+    bench_defaults();
+    #(20 * clk_period);
+    hresetn = 1;
+    rst_n = 1;
+    model.threshold = THRESHOLD_DEFAULT;
+    model.backoff = BACKOFF_DEFAULT;
+    wait_block_ready("restart");
+    hclocks(20);
+  endtask
+
+  // a run may chain tests, as in +test=registers+ahb_reset
+  task automatic run_test(string list);
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0)
+        restart();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "nack": test_nack();
+        "nack_race": test_nack_race();
+        "escalation": test_escalation();
+        "core_reset": test_core_reset();
+        "sender_ready": test_sender_ready();
+        "ahb_reset": test_ahb_reset();
+        "reset_sweep": test_reset_sweep();
+        "registers": test_registers();
+        "random": test_random();
+        "full_occupancy": test_full_occupancy();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
   endtask
 
   initial begin
     int seed;
     int limit;
-    if ($value$plusargs("test=%s", test_name))
+    string list;
+    bench_defaults();
+    list = "workload";
+    if ($value$plusargs("test=%s", list))
       ;
+    test_name = list;
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed))
       rng_state = 32'h9e37_79b9 * (seed + 1);
@@ -2487,7 +2668,7 @@ module sag_tb;
     rst_n = 1;
     wait_block_ready("first reset");
 
-    run_test();
+    run_test(list);
 
     $display("FIGURE cycles %0d", cyc);
     if (failures == 0)
