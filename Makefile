@@ -69,7 +69,7 @@ endef
 	$(foreach level,sag_bank sag_top,$(foreach stage,$(STAGES),$(level)-$(stage))) sag_bank-views signoff \
 	signoff-sag_bank signoff-sag_top signoff-checks sag_top-macro-clock
 STAGES = synth floorplan place cts grt route fix final gds
-all: sag_bank sag_top
+all: sag_bank sag_top eco1 b0
 
 # the project's own checks read the final layouts
 BANK_LAYOUT_DEF = build/sag_bank/final/sag_bank.def
@@ -234,11 +234,13 @@ $(foreach level,sag_bank sag_top,$(eval $(call check_rule,$(level))))
 # Each verdict is kept, so that a miss at the bank still lets the top and the checks run. Only PASS passes.
 signoff: all
 	@status=0; \
-	for level in sag_bank sag_top; do \
-		$(MAKE) --no-print-directory signoff-$$level || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(MAKE) --no-print-directory signoff-$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-b0 || status=1; \
 	exit $$status
+
+SIGNOFF_CONFIGS = sag_bank sag_top sag_top_eco1 sag_top_b0
 
 define signoff_rule
 signoff-$(1):
@@ -246,9 +248,17 @@ signoff-$(1):
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
 	@tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS'
 endef
-$(foreach level,sag_bank sag_top,$(eval $(call signoff_rule,$(level))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_rule,$(config))))
 
-signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check flat-timing
+signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check flat-timing equiv-eco1 equiv-b0 \
+	handoff-a0 handoff-b0 pin-order-check-b0
+
+# The reset X check, scan shift, Vt share and flat timing again on B0, with its RTL, layout and sign-off parasitics.
+signoff-checks-b0: b0-tree
+	$(MAKE) --no-print-directory -k CHECKS=build/checks_b0 FLAT=build/flat_b0 \
+		TOP_LAYOUT_DEF=build/eco/b0/layout/sag_top.def FLAT_TOP_OUT=build/signoff/sag_top_b0 \
+		RTL_FILES="build/eco/b0/tree/rtl/sag_pkg.sv $$(ls build/eco/b0/tree/rtl/*.sv | grep -v /sag_pkg.sv$$)" \
+		xprop-top scan-top slvt-top flat-timing
 
 # landing checks: the bank through global placement and the top's netlist
 ci-place: sag_bank-place sag_top-synth
