@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below shows a
 failing case that was worked through the plan, and the plan was changed.
-A second reading of the plan added cases S1 to S6. The last column names
-the testbench run, model or flow run that covers each one.
+A second reading of the plan added cases S1 to S6, and a reading of the
+landed A0 design added D1 to D5. The last column names the testbench run,
+model or flow run that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,7 @@ the testbench run, model or flow run that covers each one.
      - high
      - With ECO 2, a normal completion held in a bank's single output register blocks a reserved tracker's completion, and the last credit is never used.
      - Each bank has separate normal and priority holding sets on a shared display; moved completions and reserved trackers' completions travel as priority, so the moved one stays ahead of the done one.
-     - run ``test=escalation`` checks moved-before-done; ECO 2 itself is not built yet and its test is planned with it
+     - run ``test=escalation`` checks moved-before-done; in B0, run ``test=stall_reserved+stall_in_flight+credit_release`` sends reserved completions past a stalled normal one in the same bank and another bank
    * - S4
      - high
      - The completion header did not say whether the line data is valid.
@@ -95,4 +96,29 @@ the testbench run, model or flow run that covers each one.
      - high
      - With one credit per beat, ECO 2 could stop a completion halfway through its line.
      - One completion credit covers a whole completion of one or two beats and is spent at beat 0; the ECO 2 check applies only before beat 0.
-     - runs ``test=escalation`` and ``test=workload`` (credit accounting assertions); the ECO 2 check is planned with the ECO
+     - runs ``test=escalation`` and ``test=workload`` (credit accounting assertions); in B0, the same stall run lets a normal line that sent beat 0 at two credits finish, and a port check holds every normal beat 0 to two credits
+   * - D1
+     - high
+     - ECO 1 adds a term inside the one-cycle pick loop and ECO 2 a gate on the merge at the inner corner, and the A0 slack of those paths was not known. Spliced into the routed A0 top, ECO 1 in RVT cells missed the pick loop by 44 ps, and ECO 2 left the top's worst path, from a bank's display pins into the completion credits, 0.5 ps even in SLVT.
+     - The slack of both paths is measured by path group on the routed top, and each ECO is also synthesized and spliced for an estimate. The escalation term reads only registered bits, its cells may be LVT or SLVT, and the ECO stage repairs its own cells. With the rebuilt A0 top (48.8 ps at SS) both ECOs close; their cells fit in the free sites around ``u_retry`` and ``u_cpl_merge``.
+     - ``make sag_top-headroom`` (run record "ECO timing headroom"); ``make eco1 b0`` and the ECO sign-off runs (run record "ECO 1 and ECO 2 on the routed A0 top")
+   * - D2
+     - medium
+     - The header macros' clock pins hung on a register-tree leaf 48 to 69 um away, and their clock arrived about 28 ps after the latest register's at SS.
+     - Each macro's clock buffer takes the tree net near it whose arrival at the slow corner is closest to the registers' mean; both macros now lie inside the registers' spread.
+     - ``make sag_top-macro-clock`` (run record "Clock of the header macros")
+   * - D3
+     - medium
+     - The router's crosstalk repair is off and no step analyses signal integrity, while the 256-bit DAT and completion buses run long and parallel through the hub.
+     - Not analysed; the integration notes and the README say so and give the longest parallel run on each bus from the final top DEF as the only figure.
+     - ``make parallel-runs-a0`` (53.0 um on DAT, 48.5 um on the completion bus)
+   * - D4
+     - low
+     - The last mutant draw left one survivor in the top's control logic and two in the bank.
+     - Each was rebuilt and run against the bench; all three change only an order that the interface leaves free or a completion header while its valid is low, so they are listed as equivalent at the defined ports, with the argument.
+     - run record "Surviving mutants of revision A0"
+   * - D5
+     - medium
+     - The requirements state 128 trackers in flight, but the workload averages 119 and the directory can allocate only the 120 normal trackers, so no run held 128.
+     - A directed run moves requests into the reserved trackers through escalations and then fills the normal ones.
+     - run ``test=full_occupancy`` (``FIGURE trackers_peak 128``, fails below 128)

@@ -62,7 +62,7 @@ The block has one supply, VDD and VSS, with pins on its M7 straps. The
 chip must run M8 straps east to west over the whole outline, each net at a
 20 um pitch, VDD at y = 10 um + 20 k and VSS at y = 20 um + 20 k, and
 join them to the block's M7 straps of the same net by V7 where they cross.
-That gives 210 VDD and 190 VSS feed points.
+That gives 406 VDD and 374 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -72,20 +72,20 @@ That gives 210 VDD and 190 VSS feed points.
      - strap width
      - M7 strap extent
    * - VDD
-     - x = 3.168 + 10.8 k, k = 0 to 19
+     - x = 5.088 + 5.4 k, k = 0 to 38
      - 0.544 um
      - y = 1.07 to 272.17 west of the notch, to 136.26 below it
    * - VSS
-     - x = 2.080 + 10.8 k, k = 0 to 19
+     - x = 4.000 + 5.4 k, k = 0 to 38
      - 0.544 um
      - as VDD
 
 The 3% static drop of each rail is shared as 1.5% inside a bank and 1.5%
 on the top, measured from the M8 feed points. The chip's grid above M8
 must keep its own drop out of that budget. Each bank's own drop is 1.24%
-in the sign-off run "Sign-off of revision A0 at RTL freeze".
-The top's drop with these feed points has not been measured, because
-sign-off stops before it (see Not analysed).
+in its sign-off run. With these feed points the top's drop is 1.23% on
+VDD and 1.36% on VSS, both at the banks' pins, at 138.6 mW in the
+workload run (run record "Top IR drop at the banks' pins").
 
 Clocks
 ------
@@ -366,10 +366,6 @@ computed.
 
 The timing of the SRAMs rests on their typical-only views with derates,
 as stated above, and is an estimate.
-
-The top's static drop has not been measured. Sign-off stops before it on
-the locked macro powers of the banks' memories, which lie inside the
-hardened banks.
 
 In scan shift, ``scan_en`` holds every clock gate's test enable at 1, and
 OpenSTA then passes no clock through the gate. A timer of that kind leaves

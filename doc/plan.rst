@@ -232,6 +232,7 @@ section Revision B0. Each ECO is one small combinational module in the
 top, and neither adds a flop, so none joins a clock leaf or a scan chain
 (ECO 2 was estimated at three flops). ECO 1 lengthens the one-cycle pick
 loop by about six cell levels, and ECO 2 puts one gate on the top's worst
-A0 path, from a bank's display to the merge. Both close at SS in place
-only with low-threshold cells, and ECO 2 then with no margin, as the run
-record "ECO timing headroom" shows.
+A0 path, from a bank's display to the merge. Both are made on the routed
+A0 top by the ECO stage, which may use low-threshold cells and repairs its
+own cells, and both close at SS (run records "ECO timing headroom" and
+"ECO 1 and ECO 2 on the routed A0 top").

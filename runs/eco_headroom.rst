@@ -185,6 +185,57 @@ must be used in the cycle in which the bank shows the beat.
 With SLVT cells for both ECOs the estimated worst setup slack of the top
 at SS is 0.5 ps, against 32.3 ps in A0.
 
+Rebuilt A0 top
+--------------
+
+The top was rebuilt for its supply grid and the header macros' clock
+(run records "Top IR drop at the banks' pins" and "Clock of the header
+macros"), and ``make sag_top-headroom`` was run again on the new routed
+top. The rebuild was not aimed at these paths, so the change of the A0
+column is placement, not a fix:
+
+.. list-table:: slack at SS in ps, rebuilt A0 top
+   :header-rows: 1
+
+   * - group
+     - A0
+     - ECO 1 splice, LVT
+     - ECO 1 splice, SLVT
+     - B0 splice, SLVT
+   * - ``pick_loop``
+     - 174.2
+     - 51.5
+     - 90.7
+     - 90.7
+   * - ``pick_cancel``
+     - 67.7
+     - 67.8
+     - 67.8
+     - 67.8
+   * - ``merge_credit``
+     - 302.1
+     - 302.1
+     - 302.1
+     - 273.8
+   * - ``merge_display``
+     - 47.7
+     - 47.7
+     - 47.7
+     - -51.9
+
+The splice of ECO 2 now reads worse, because the gates placed at the
+middle of their pins lie between banks that the rebuilt placement moved
+further apart. The ECO stage itself (run record "ECO 1 and ECO 2 on the
+routed A0 top") placed, routed and repaired the same logic and met
+timing with 16.2 ps in sign-off, so the splice is an upper bound of the
+cost, not an estimate of the result.
+
+Free room was measured on the placement of the rebuilt top, as cell
+area over each unit's bounding box less its cells: 868 um2 free around
+``u_retry`` (55% full, 60% in its central part) and 1,870 um2 around
+``u_cpl_merge`` (45% full), against about 30 um2 for both patches. No
+padding or density limit was added to the A0 placement.
+
 Not checked
 -----------
 
