@@ -69,7 +69,7 @@ endef
 	$(foreach level,sag_bank sag_top,$(foreach stage,$(STAGES),$(level)-$(stage))) sag_bank-views signoff \
 	signoff-sag_bank signoff-sag_top signoff-checks sag_top-macro-clock
 STAGES = synth floorplan place cts grt route fix final gds
-all: sag_bank sag_top eco1 b0
+all: sag_bank sag_top eco1 b0 eco-synth
 
 # the project's own checks read the final layouts
 BANK_LAYOUT_DEF = build/sag_bank/final/sag_bank.def
