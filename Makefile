@@ -257,7 +257,7 @@ signoff-checks: xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check
 signoff-checks-b0: b0-tree
 	$(MAKE) --no-print-directory -k CHECKS=build/checks_b0 FLAT=build/flat_b0 \
 		TOP_LAYOUT_DEF=build/eco/b0/layout/sag_top.def FLAT_TOP_OUT=build/signoff/sag_top_b0 \
-		RTL_FILES="build/eco/b0/tree/rtl/sag_pkg.sv $$(ls build/eco/b0/tree/rtl/*.sv | grep -v /sag_pkg.sv$$)" \
+		RTL_FILES="build/eco/b0/tree/rtl/sag_pkg.sv $$(ls build/eco/b0/tree/rtl/*.sv | grep -v /sag_pkg.sv$$ | tr '\n' ' ')" \
 		xprop-top scan-top slvt-top flat-timing
 
 # landing checks: the bank through global placement and the top's netlist

@@ -26,6 +26,32 @@ foreach instance $::env(BANK_INSTANCES) {
 
 # constraints
 # The port budgets count from the registers' mean clock arrival, which the constraints take from the built tree.
+# Flattened, the banks' registers would join that mean and move the reference about 60 ps later than in the top's
+# own sign-off, where each bank is a block. So the reference is taken over the top's own registers, as there, by the
+# sign-off library's own arrival procedures.
+proc top_reference {command code result op} {
+    if {![string match */sdc.tcl [lindex $command end]]} return
+    proc ::at_mean_arrival {clock} {
+        set gaps {}
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set top {}
+            dict for {pin time} $pins {
+                set bank [lindex [split [get_full_name $pin] /] 0]
+                if {[lsearch -exact $::env(BANK_INSTANCES) $bank] < 0} { dict set top $pin $time }
+            }
+            if {![dict size $top]} { fail "no register of the top's own on $clock" }
+            set mean [::clock_arrival::mean $top]
+            dict for {pin time} $top { dict lappend gaps $pin [expr {abs($time - $mean)}] }
+        }
+        if {![dict size $gaps]} { return [list -clock $clock] }
+        set ranked [lmap {pin gap} $gaps { list [tcl::mathfunc::max {*}$gap] [get_full_name $pin] $pin }]
+        set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+        puts "$::name: $clock budgets count from [lindex $reference 1]"
+        list -clock $clock -reference_pin [lindex $reference 2]
+    }
+}
+trace add execution source leave top_reference
+
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
 read_sdc $::env(SDC_FILE)
