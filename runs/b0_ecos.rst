@@ -49,7 +49,7 @@ release (``sag_top_eco1`` against A0, ``sag_top_b0`` against ECO 1):
      - 48.8
      - 16.2
    * - hold at FF, sign-off (ps)
-     - 16.5
+     - 14.6
      - 15.5
 
 Both ECOs together add 123 top-level cells and move none, against the

@@ -45,3 +45,7 @@ top_ir 1,sag_top,route,,,,,162,,
 top_macro_clock 1,sag_top,final,30.4,0,17.0,0,0,,
 top_macro_clock 2,sag_top,final,39.2,0,16.9,0,0,31103,19908
 top_macro_clock signoff 2,sag_top,signoff,48.8,0,14.9,0,,,19908
+release_1_0 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+release_1_0 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
+release_1_0 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
+release_1_0 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added

@@ -5,6 +5,7 @@ sag_bank,bench_cycles,5931
 sag_bank,bench_dat_beats_per_kcycle,1000
 sag_bank,bench_rsp_flits_per_kcycle,1000
 sag_bank,bench_trackers_in_flight,119
+sag_bank,bench_trackers_peak,128
 sag_bank,bench_window_end_ns,6536
 sag_bank,bench_window_start_ns,1832
 sag_bank,cell_area_um2,2504.42
@@ -25,17 +26,65 @@ sag_top,bench_cycles,5931
 sag_top,bench_dat_beats_per_kcycle,1000
 sag_top,bench_rsp_flits_per_kcycle,1000
 sag_top,bench_trackers_in_flight,119
+sag_top,bench_trackers_peak,128
 sag_top,bench_window_end_ns,6536
 sag_top,bench_window_start_ns,1832
-sag_top,cell_area_um2,2648.94
+sag_top,cell_area_um2,2659.32
 sag_top,core_area_um2,57499.3
 sag_top,die_area_um2,58547.7
 sag_top,excepted_endpoints,856
 sag_top,exceptions,12
-sag_top,hold_slack_ns,0.015605
+sag_top,hold_slack_ns,0.014916
 sag_top,max_delays_ns,5.176
 sag_top,period_ns,1.176
-sag_top,setup_slack_ns,0.033435
+sag_top,power_mw,138.593
+sag_top,setup_slack_ns,0.048768
 sag_top,synth_cells,11985
 sag_top,timed_endpoints,17694
-sag_top,wire_length_um,402128
+sag_top,wire_length_um,408154
+sag_top_b0,bench_cpl_latency_cycles,8
+sag_top_b0,bench_cpl_lines_per_kcycle,500
+sag_top_b0,bench_cycles,5931
+sag_top_b0,bench_dat_beats_per_kcycle,1000
+sag_top_b0,bench_rsp_flits_per_kcycle,1000
+sag_top_b0,bench_trackers_in_flight,119
+sag_top_b0,bench_trackers_peak,128
+sag_top_b0,bench_window_end_ns,6536
+sag_top_b0,bench_window_start_ns,1832
+sag_top_b0,cell_area_um2,2669.9
+sag_top_b0,core_area_um2,57499.3
+sag_top_b0,die_area_um2,58547.7
+sag_top_b0,eco_cells_added_or_moved,15
+sag_top_b0,excepted_endpoints,856
+sag_top_b0,exceptions,12
+sag_top_b0,hold_slack_ns,0.015476
+sag_top_b0,max_delays_ns,5.176
+sag_top_b0,period_ns,1.176
+sag_top_b0,power_mw,138.596
+sag_top_b0,setup_slack_ns,0.016245
+sag_top_b0,synth_cells,11940
+sag_top_b0,timed_endpoints,17694
+sag_top_b0,wire_length_um,409585
+sag_top_eco1,bench_cpl_latency_cycles,8
+sag_top_eco1,bench_cpl_lines_per_kcycle,500
+sag_top_eco1,bench_cycles,5931
+sag_top_eco1,bench_dat_beats_per_kcycle,1000
+sag_top_eco1,bench_rsp_flits_per_kcycle,1000
+sag_top_eco1,bench_trackers_in_flight,119
+sag_top_eco1,bench_trackers_peak,128
+sag_top_eco1,bench_window_end_ns,6536
+sag_top_eco1,bench_window_start_ns,1832
+sag_top_eco1,cell_area_um2,2668.13
+sag_top_eco1,core_area_um2,57499.3
+sag_top_eco1,die_area_um2,58547.7
+sag_top_eco1,eco_cells_added_or_moved,108
+sag_top_eco1,excepted_endpoints,856
+sag_top_eco1,exceptions,12
+sag_top_eco1,hold_slack_ns,0.01461
+sag_top_eco1,max_delays_ns,5.176
+sag_top_eco1,period_ns,1.176
+sag_top_eco1,power_mw,138.594
+sag_top_eco1,setup_slack_ns,0.048801
+sag_top_eco1,synth_cells,11946
+sag_top_eco1,timed_endpoints,17694
+sag_top_eco1,wire_length_um,409194
