@@ -1,6 +1,6 @@
 # equivalence of the layouts' netlists with the RTL
 
-EQUIV = build/equiv
+EQUIV = $(BUILD)/equiv
 EQUIV_THREADS ?= $(THREADS)
 
 # Budgets under 600 s took seven times as long on the bank (36 s against 5 s), so the budget stays at 600.
@@ -18,10 +18,10 @@ EQUIV_LIBS_sag_bank = $(SLOW_LIB_FILES) $(MACRO_LIBS_sag_bank)
 EQUIV_LIBS_sag_top = $(SLOW_LIB_FILES) $(filter-out $(BANK_VIEWS)/%,$(MACRO_LIBS_sag_top))
 
 # layouts
-BANK_PLACE_DEF ?= build/sag_bank/place/place.def
-BANK_FINAL_DEF ?= build/sag_bank/final/sag_bank.def
-TOP_FINAL_DEF ?= build/sag_top/final/sag_top.def
-TOP_PLACE_DEF ?= build/sag_top/place/place.def
+BANK_PLACE_DEF ?= $(BUILD)/sag_bank/place/place.def
+BANK_FINAL_DEF ?= $(BUILD)/sag_bank/final/sag_bank.def
+TOP_FINAL_DEF ?= $(BUILD)/sag_top/final/sag_top.def
+TOP_PLACE_DEF ?= $(BUILD)/sag_top/place/place.def
 TOP_EQUIV_DEF ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) $(TOP_PLACE_DEF))
 TOP_EQUIV_STAGE = $(if $(filter $(TOP_FINAL_DEF),$(TOP_EQUIV_DEF)),final,place)
 
@@ -66,7 +66,7 @@ endef
 .PHONY: ci-equiv equiv-bank equiv-top equiv-eco1 equiv-b0
 
 # the bank's placed netlist, in CI
-ci-equiv: | build/sag_bank/place/place.odb
+ci-equiv: | $(BUILD)/sag_bank/place/place.odb
 	$(call equiv_check,sag_bank,place,$(BANK_PLACE_DEF))
 
 equiv-bank:
