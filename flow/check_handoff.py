@@ -239,15 +239,40 @@ for corner, mode in sessions:
             faults.append("%s: %s" % (step, line.strip()))
         elif re.search(r"\[ERROR", line):
             faults.append(line.strip())
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
     setup = re.search(r"worst slack max (-?[\d.]+)", text)
     hold = re.search(r"worst slack min (-?[\d.]+)", text)
     done = status == 0 and step == "done"
-    record("read-back %s %s" % (corner, mode), done and not faults and setup and hold,
-           "%s, setup %s ps, hold %s ps, %s unannotated drivers%s" % (
+
+    # unannotated drivers by class
+    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
+    partial = re.search(r"Found (\d+) partially unannotated drivers", text)
+    drivers = re.findall(r"^unannotated (\S+) net (\S+) loads (\d+) cell (\S+)$", text, re.M)
+    unloaded = []
+    cells = {}
+    missing = []
+    for driver, net, loads, cell in drivers:
+        # a net with neither load nor port is left unrouted, so it has no wire to extract
+        if int(loads) == 0 and net != "none" and net.replace("\\", "") not in routed:
+            unloaded.append(driver)
+            cells.setdefault(cell, []).append(driver)
+        else:
+            missing.append(driver)
+    listed = unannotated is not None and int(unannotated.group(1)) == len(drivers)
+    annotated = listed and not missing and partial is not None and partial.group(1) == "0"
+    classes = "%s unannotated drivers" % (unannotated.group(1) if unannotated else "-")
+    if not listed and unannotated:
+        classes += ", %d of them listed" % len(drivers)
+    if unloaded:
+        classes += ", %d without a load (%s)" % (len(unloaded), ", ".join(
+            "%d %s such as %s" % (len(names), cell, names[0]) for cell, names in sorted(cells.items())))
+    if missing:
+        classes += ", %d with parasitics missing: %s" % (len(missing), " ".join(missing[:5]))
+    if partial and partial.group(1) != "0":
+        classes += ", %s partially unannotated" % partial.group(1)
+    record("read-back %s %s" % (corner, mode), done and not faults and setup and hold and annotated,
+           "%s, setup %s ps, hold %s ps, %s%s" % (
                "read" if done else "stopped at %s (exit %d)" % (step, status), setup.group(1) if setup else "-",
-               hold.group(1) if hold else "-", unannotated.group(1) if unannotated else "-",
-               ("; " + faults[0]) if faults else ""))
+               hold.group(1) if hold else "-", classes, ("; " + faults[0]) if faults else ""))
 
 failed = [name for name, passed, _ in results if not passed]
 if failed:
