@@ -3,12 +3,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # clocks
-# Scan shift runs both clocks at 10 ns from their own pins.
+# Scan shift runs both clocks at 10 ns from their own pins. The speed grade sets the core clock's period in ps
+# (CLK_PERIOD_PS). Without it, the period is that of the 850 MHz grade.
+set clk_func_period 1176
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_func_period $::env(CLK_PERIOD_PS) }
+if {[info exists ::CLK_PERIOD_PS]} { set clk_func_period $::CLK_PERIOD_PS }
 if {$mode eq "shift"} {
     set clk_period 10000
     set hclk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $clk_func_period
     set hclk_period 4000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -120,8 +124,9 @@ if {$mode eq "shift"} {
 
 # settings and counters exchange
 # The two clocks are asynchronous. Data that crosses is held stable in its register while a toggle passes a
-# two-flop synchronizer, so the data path is bounded to one clk period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1176
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1176
+# two-flop synchronizer, so the data path is bounded to one functional clk period, in both modes, and has no hold
+# check.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $clk_func_period
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $clk_func_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

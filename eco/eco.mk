@@ -2,11 +2,14 @@
 
 ECO = build/eco
 ECO_TREES = eco1 b0
-ECO_FROZEN_FILES := design.json $(shell find rtl tb -type f | LC_ALL=C sort)
+ECO_FROZEN_FILES := design.json $(shell find designs rtl tb -type f | LC_ALL=C sort)
 
 # Each ECO's testbench patch follows its RTL patch once it exists, and B0 takes both ECOs in order.
 ECO_PATCHES_eco1 = eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
 ECO_PATCHES_b0 = $(ECO_PATCHES_eco1) eco/eco2_rtl.patch $(wildcard eco/eco2_tb.patch)
+
+# The speed grade 1.0 GHz takes B0's tree with a patch of its own. It is laid out anew, not changed by an ECO.
+ECO_PATCHES_g1000 = $(ECO_PATCHES_b0) $(wildcard eco/g1000_rtl.patch)
 
 # new modules, synthesized alone for their cell count
 ECO_MODULE_eco1 = sag_retry_escalation
@@ -43,12 +46,12 @@ $(ECO)/$(1)/tree.sha256: FORCE
 $(ECO)/$(1)/tree/design.json: $(ECO)/$(1)/tree.sha256
 	rm -rf $(ECO)/$(1)/tree $(ECO)/$(1)/tree.new
 	mkdir -p $(ECO)/$(1)/tree.new
-	cp -r rtl tb design.json $(ECO)/$(1)/tree.new/
+	cp -r rtl tb design.json designs $(ECO)/$(1)/tree.new/
 	for patch in $(ECO_PATCHES_$(1)); do \
 		echo "$(1): $$$$patch"; \
 		patch -d $(ECO)/$(1)/tree.new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
-	sed -i -E 's#"(rtl|tb)/#"$(ECO)/$(1)/tree/\1/#g' $(ECO)/$(1)/tree.new/design.json
+	sed -i -E 's#"(rtl|tb)/#"$(ECO)/$(1)/tree/\1/#g' $(ECO)/$(1)/tree.new/design.json $(ECO)/$(1)/tree.new/designs/*.json
 	mv $(ECO)/$(1)/tree.new $(ECO)/$(1)/tree
 
 # synthesis of the whole top, as the frozen top's
@@ -90,7 +93,7 @@ $(1)-bench: $(ECO)/$(1)/tree/design.json
 	done < $(ECO)/$(1)/bench/runs.txt; exit $$$$status
 endef
 
-$(foreach tree,$(ECO_TREES),$(eval $(call eco_rules,$(tree))))
+$(foreach tree,$(ECO_TREES) g1000,$(eval $(call eco_rules,$(tree))))
 
 # Slack and depth of the pick loop and the completion merge at SS: the routed A0 top with its parasitics, the same
 # with each ECO's logic spliced in for timing (new cells RVT, LVT or SLVT), and the synthesized netlists of A0 and

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 
 # outline and macros
 # The core is square and sized for the starting utilization over the core less the macros. Taps are counted from a
-# first trial at the size without them, then the core is sized again.
+# first trial at the size without them, then the core is sized again. A speed grade that keeps the chip's slot gives
+# the core's size instead (BANK_CORE, width and height in um).
 set margin $::env(CORE_MARGIN)
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
@@ -32,6 +33,9 @@ proc build_floorplan {tap_area} {
     set side [expr {sqrt(($cell_area + $tap_area) / $::env(UTILIZATION) + $macro_area)}]
     set core_width [expr {ceil($side / 0.054) * 0.054}]
     set core_height [expr {ceil($side / 0.27) * 0.27}]
+    if {[info exists ::env(BANK_CORE)] && [llength $::env(BANK_CORE)] == 2} {
+        lassign $::env(BANK_CORE) core_width core_height
+    }
     set east [expr {$margin + $core_width}]
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -3,12 +3,15 @@
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_REVISIONS = a0 b0
+HANDOFF_REVISIONS = a0 b0 $(GRADE)
 
-# Each revision has its own top. Both take the bank of revision A0, since the ECOs leave the partitions frozen.
-HANDOFF_TOP_a0 = build/sag_top/final
+# Each revision has its own top. A0 and B0 take the bank of revision A0, since the ECOs leave the partitions frozen.
+HANDOFF_TOP_a0 = $(BUILD)/sag_top/final
 HANDOFF_TOP_b0 = build/eco/b0/layout
-HANDOFF_BANK = build/sag_bank/final
+HANDOFF_BANK = $(BUILD)/sag_bank/final
+
+# A speed grade is built in a folder of its own, with its own bank.
+HANDOFF_TOP_$(GRADE) = $(BUILD)/sag_top/final
 
 # the views read back as the chip flow will read them
 HANDOFF_READER = $(PNR)

@@ -1,4 +1,4 @@
-include = ["signoff/sag_top.limits.toml", "signoff/sag_top_bench.toml", "signoff/sag_top_common.toml"]
+include = ["signoff/sag_top.limits.toml", "signoff/sag_top_bench.toml", "signoff/sag_top_common.toml", "signoff/sag_top_850.toml"]
 design = "build/eco/eco1/tree/design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # flat timing of the top with its banks, from the sign-off layouts and parasitics
 
-FLAT = build/flat
+FLAT = $(BUILD)/flat
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_BANKS = u_bank0 u_bank1 u_bank2 u_bank3

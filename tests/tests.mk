@@ -1,6 +1,6 @@
 # reset X, scan shift and Vt share checks
 
-CHECKS = build/checks
+CHECKS = $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 600
@@ -24,8 +24,8 @@ define run_check
 endef
 
 # netlists of the layouts
-BANK_LAYOUT_DEF ?= build/sag_bank/place/place.def
-TOP_LAYOUT_DEF ?= build/sag_top/place/place.def
+BANK_LAYOUT_DEF ?= $(BUILD)/sag_bank/place/place.def
+TOP_LAYOUT_DEF ?= $(BUILD)/sag_top/place/place.def
 LAYOUT_DEF_sag_bank = $(BANK_LAYOUT_DEF)
 LAYOUT_DEF_sag_top = $(TOP_LAYOUT_DEF)
 
