@@ -43,17 +43,21 @@ MACRO_LIBS_sag_top = $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_VIEWS)/sag_bank_slo
 MACRO_LIBS_sag_top_slow = $(MACRO_LIBS_sag_top)
 MACRO_LIBS_sag_top_fast = $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_VIEWS)/sag_bank_fast.lib
 GDS_CELLS_sag_top = $(BUILD)/sag_bank/final/sag_bank.gds
-FLOORPLAN_SCRIPTS_sag_top = flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_sag_top.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS_sag_top = flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_sag_top.tcl flow/pins_from_def.tcl \
+	flow/scan_swap.tcl
 IMAGE_RESOLUTION_sag_top = 0.25
 BLACKBOXES_sag_top = sag_bank
 UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib $(BANK_VIEWS)/sag_bank_fast.lib
+PIN_SOURCE_sag_top = $(TOP_PIN_SOURCE)
 
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
 KLAYOUT = klayout
 SIGNOFF = signoff
 SIGNOFF_FLAGS ?=
+# The sign-off command runs alone, so it may take more threads than the layout, whose results depend on THREADS.
+SIGNOFF_THREADS ?= $(THREADS)
 
-export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION BANK_CORE CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION BANK_CORE BANK_M6_STRAP TOP_M7_STRAP CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
 	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
 	CTS_LEAF_BUFFER CTS_TOOL_ARGS HOLD_MARGIN FILL_CELLS LAYOUT_SETUP GDS_ALLOW_EMPTY
 
@@ -106,6 +110,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE | $(BUILD)/$(1)/$(3)/$(3).odb
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	LEVEL=$(1) IN_DB=$(BUILD)/$(1)/$(3)/$(3).odb SDC_FILE=constraints/$(1).sdc OUT_DIR=$$(@D) STAGE=$(2) \
 	$(call corner_env,$(1)) ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) CTS_LATE_MACRO_PINS="$($(1)_CTS_LATE_MACRO_PINS)" \
+	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" \
 	$(PNR) $(firstword $(4)) > $$(@D)/$(2).log 2>&1 || (tail -20 $$(@D)/$(2).log; false)
 	@cat $$(@D)/$(2).slack
 endef
@@ -124,8 +129,8 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 
 # floorplan, power grid and scan swap
 $(BUILD)/$(1)/floorplan/inputs.sha256: FORCE | $(BUILD)/$(1)/synth/$(1).v
-	$$(call input_hash,$(BUILD)/$(1)/synth/$(1).v $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
-		$(FLOORPLAN_SCRIPTS_$(1)),$(UTILIZATION) $(BANK_CORE) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(MACRO_PIN_KEEPOUT) $(CHANNEL_WIDTH) \
+	$$(call input_hash,$(BUILD)/$(1)/synth/$(1).v $(UPSTREAM_$(1)) $(PIN_SOURCE_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
+		$(FLOORPLAN_SCRIPTS_$(1)),$(UTILIZATION) $(BANK_CORE) $(BANK_M6_STRAP) $(TOP_M7_STRAP) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(MACRO_PIN_KEEPOUT) $(CHANNEL_WIDTH) \
 		$(HUB_STRIP_MIN) $(SDC_SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
@@ -136,8 +141,8 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
 
 # global placement, scan stitching and the first repair
 $(BUILD)/$(1)/place/inputs.sha256: FORCE | $(BUILD)/$(1)/floorplan/floorplan.odb
-	$$(call input_hash,$(BUILD)/$(1)/floorplan/floorplan.def $(UPSTREAM_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
-		flow/place.tcl flow/check_placed.tcl flow/pins_$(1).tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
+	$$(call input_hash,$(BUILD)/$(1)/floorplan/floorplan.def $(UPSTREAM_$(1)) $(PIN_SOURCE_$(1)) constraints/$(1).sdc \
+		flow/read_libs.tcl flow/place.tcl flow/check_placed.tcl flow/pins_$(1).tcl flow/pins_from_def.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(PLACE_DENSITY) $($(1)_ROUTING_LAYERS) $(DONT_USE) \
 		$($(1)_SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SDC_SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha256
@@ -183,7 +188,7 @@ $(call layout_stage,$(1),cts,place,flow/cts.tcl,$(CTS_WIRE_LAYER) $(CTS_BUFFERS)
 	$(CTS_LEAF_BUFFER) $($(1)_CTS_LATE_MACRO_PINS) $(CTS_TOOL_ARGS) $(HOLD_MARGIN) $(DONT_USE))
 $(call layout_stage,$(1),grt,cts,flow/grt.tcl,$(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
 $(call layout_stage,$(1),route,grt,flow/route.tcl,$($(1)_ROUTING_LAYERS))
-$(call layout_stage,$(1),fix,route,flow/fix.tcl,$(HOLD_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
+$(call layout_stage,$(1),fix,route,flow/fix.tcl,$(HOLD_MARGIN) $($(1)_SETUP_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
 $(call layout_stage,$(1),final,fix,flow/final.tcl,$(FILL_CELLS))
 
 # GDS of the final layout with the cells' and blocks' layouts
@@ -266,7 +271,7 @@ SIGNOFF_CONFIGS = sag_bank sag_top sag_top_eco1 sag_top_b0 sag_bank_g1000 sag_to
 define signoff_rule
 signoff-$(1):
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
 	@tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS'
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_rule,$(config))))
@@ -288,11 +293,12 @@ GRADE_MAKE_g1000 = $(MAKE) --no-print-directory GRADE=g1000 BUILD=build/g1000 \
 	RTL_FILES="build/eco/g1000/tree/rtl/sag_pkg.sv $$(ls build/eco/g1000/tree/rtl/*.sv | grep -v /sag_pkg.sv$$ | tr '\n' ' ')"
 
 .PHONY: g1000 g1000-place g1000-layout g1000-classes g1000-checks g1000-ci
-g1000: g1000-tree
+# The grade's top keeps the pins of the A0 top, and takes them from its layout.
+g1000: g1000-tree $(BUILD)/sag_top/final/final.odb
 	$(GRADE_MAKE_g1000) sag_bank sag_bank-views sag_top
 
 # the layouts alone, without pictures and trial routes
-g1000-layout: g1000-tree
+g1000-layout: g1000-tree $(BUILD)/sag_top/final/final.odb
 	$(GRADE_MAKE_g1000) sag_bank-gds sag_bank-views sag_top-gds
 
 g1000-classes: g1000-tree
@@ -308,7 +314,7 @@ g1000-checks: g1000-tree
 g1000-ci: g1000-tree
 	$(GRADE_MAKE_g1000) sag_bank-views check-sag_bank sag_top-synth
 
-g1000-place: g1000-tree
+g1000-place: g1000-tree $(BUILD)/sag_top/final/final.odb
 	$(GRADE_MAKE_g1000) sag_bank-views sag_top-place
 
 # landing checks: the bank through global placement and the top's netlist

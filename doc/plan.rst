@@ -206,6 +206,102 @@ on both sides. The bank's port budgets are set so that the top's and the
 bank's halves add up to one period, with the wire across the hub counted on
 the top's side.
 
+Speed grade 1.0 GHz
+-------------------
+
+The 1.0 GHz bin runs ``clk`` at 1.000 ns at the same SS corner (0.63 V,
+100 C). It is revision B0's function, the frozen tree with both ECO
+patches, laid out anew at both levels as ``sag_bank_g1000`` and
+``sag_top_g1000`` (``make g1000``, in ``build/g1000``). A0 and B0 at
+850 MHz stay as they are and are built by the same ``make``. The grade
+keeps the chip's slot, so these stay as at 850 MHz: the outline of the
+layouts (bank 83.106 um by 83.160 um, top 214.272 um by 273.240 um), the
+banks' places and orientations, the top's pins, taken from the A0 layout
+so that the directory and mesh owners' pin orders hold, the M8 feed points,
+the port budgets in picoseconds, the uncertainties, the 5% OCV, the
+channels, the layers and the split of the static drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 1.0 GHz
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - ``clk`` to ``hclk`` crossing bound
+     - 1.176 ns
+     - 1.000 ns (one ``clk`` period, in both modes)
+   * - memory powers (64x256, 128x64, 32x46)
+     - 6, 3, 1.5 mW
+     - 7.06, 3.53, 1.77 mW
+   * - bank's share of the period, completion payload outputs
+     - 40%
+     - 50%
+   * - bank's M6 supply straps
+     - 0.288 um
+     - 0.416 um
+   * - setup margin of the top's repair on routed wires
+     - none
+     - 20 ps
+
+The constraints of both levels read the period from ``CLK_PERIOD_PS``, so
+the crossing bound follows it, and the grade's settings are those of
+``flow/settings_g1000.mk`` over the 850 MHz ones.
+
+Start area
+~~~~~~~~~~
+
+The bank's core keeps its size, 80.946 um by 81.000 um, so 46% of the
+core less the macros is 0.46 x (6,556.6 - 1,862.5) = 2,159 um2 of cells and
+taps at the start of placement. The first synthesis at 1.0 ns with the
+850 MHz partition budget gave 2,202 um2 (46.9%). Its paths were the bank's
+completion outputs, where one select register drives the two-way choice
+of the 290 completion bits within 40% of the period, and synthesis
+upsized that choice. These bits meet only the merge's 4:1 choice and the
+merge register at the top, so the bank now keeps half the period for the
+payload (tag, tracker, status, last, NACK count and data), while the
+displayed valid, beat and class, which the merge's pick reads, keep 40%.
+The bank then synthesizes to 2,154 um2, 45.89% of its core. Synthesis
+chooses the threshold of each cell by slack among LVT, RVT and SLVT before
+it upsizes.
+
+Path classes
+~~~~~~~~~~~~
+
+The plan named four path classes that were expected to miss at 1.0 ns:
+the merge's display path through ECO 2's credit check, the retry pick
+loop with ECO 1, the error counters' carry chain in ``sag_csr``, and the
+bank's tracker control, with the ports by interface. ``make
+g1000-classes`` reports the worst path of each class at SS on the placed
+and the final layouts of both levels. At placement every class met 1.0 ns
+with B0's RTL (run record "Path classes of the 1.0 GHz grade"), so no RTL
+change was made for the grade. The display path has no register added,
+and the latency stays at 8 cycles.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Every logic cell may be LVT, RVT or SLVT. Synthesis and repair take the
+lowest-leakage flavour that meets the path's time. The clock tree is built
+from LVT buffers, and the registers are RVT scan flops but for a few LVT
+and SLVT ones at the ends of the latest paths. SLVT stays far below its
+32% ceiling, so no cell is barred from it.
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The top's static drop is highest where a bank's current leaves its M6
+supply pins for the top's M7 straps. The sign-off analysis draws each
+bank's current at its pins' middle, and the drop there lies along the
+0.288 um M6 strap and in the V6 cuts under the crossing M7 strap. The
+grade widens the bank's M6 straps to 0.416 um, which lowers both, and
+keeps the top's M7 straps and the feed points on the 20 um M8 pitch. The
+widest M6 width of the kit, 0.544 um, left too few pin slots between the
+straps on the bank's east edge. The clock trees are built with the 850 MHz
+settings.
+
 Scan
 ----
 

@@ -30,8 +30,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set ::env(SIGNOFF_MODE) func
 source flow/constraints.tcl
 
-# Hold repair sizes cells where it reads setup slack, and scan shift reads plenty, so setup is repaired last.
-repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+# Hold repair sizes cells where it reads setup slack, and scan shift reads plenty, so setup is repaired last. A
+# level may ask for setup margin (SETUP_MARGIN, ps), where sign-off's extraction reads its paths a little slower.
+set setup_margin {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} { set setup_margin [list -setup_margin $::env(SETUP_MARGIN)] }
+repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

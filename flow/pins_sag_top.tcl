@@ -1,3 +1,9 @@
+# A speed grade keeps the pins of the top that is already in the chip's slot (TOP_PIN_SOURCE, its DEF).
+if {[info exists ::env(TOP_PIN_SOURCE)]} {
+    source flow/pins_from_def.tcl
+    return
+}
+
 # edges of the L and of the bank column, by query
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -10,6 +10,12 @@ MACRO_PIN_KEEPOUT = 4
 CHANNEL_WIDTH = 12
 HUB_STRIP_MIN = 23
 
+# power grid
+# width and spacing of the bank's M6 straps, which are its supply pins, and width, spacing and offset of the top's
+# M7 straps, in um
+BANK_M6_STRAP = 0.288 0.096
+TOP_M7_STRAP = 0.544 0.544 2.92
+
 # scan
 SYNC_FIRST_STAGES = *_sync.stage1*
 sag_bank_SCAN_CHAINS = clk {0 1 2 3}

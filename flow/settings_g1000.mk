@@ -10,3 +10,19 @@ export PAYLOAD_OUTSIDE_PCT
 # floorplan
 # The grade keeps the chip's slot, the outline of the 850 MHz layouts, so the bank's core keeps its size.
 BANK_CORE = 80.946 81.000
+
+# power grid
+# The top's drop is highest where a bank's current leaves its M6 pin straps for the top's M7 straps, along the M6
+# strap and in its V6 cuts, so the bank's M6 straps are wider. The widest width of the kit's M6 width table (0.544 um) left
+# too few pin slots on the bank's east edge between the straps, so they take the next, 0.416 um.
+BANK_M6_STRAP = 0.416 0.096
+
+# pins
+# The top keeps the pins of the A0 layout, which the directory and mesh owners hold.
+TOP_PIN_SOURCE = build/sag_top/final/sag_top.def
+export TOP_PIN_SOURCE
+
+# timing repair
+# The top's input ports have 495 ps of the period, behind the credit counters' adders, and the repair on the
+# routed wires reached only 1.4 ps there, so it keeps a margin at the top.
+sag_top_SETUP_MARGIN = 20

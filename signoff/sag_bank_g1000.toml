@@ -29,3 +29,7 @@ input_pct = [0, 55]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"

@@ -26,6 +26,7 @@ lib = { slow = "build/g1000/sag_bank/views/sag_bank_slow.lib", typical = "build/
 # The chip's M8 straps feed the top's M7 straps where they cross, at a 20 um pitch for each net (flow/power_sources.py
 # lists the crossings of the final layout). The banks are fed through the top's grid.
 [power]
+workload = "test=workload +period_ns=1.0"
 sources.VDD = [
     ["M7", 5.088, 10.000], ["M7", 5.088, 30.000], ["M7", 5.088, 50.000], ["M7", 5.088, 70.000],
     ["M7", 5.088, 90.000], ["M7", 5.088, 110.000], ["M7", 5.088, 130.000], ["M7", 5.088, 150.000],

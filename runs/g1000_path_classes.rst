@@ -1,0 +1,136 @@
+Path classes of the 1.0 GHz grade
+=================================
+
+The plan expected four path classes to miss at 1.0 ns, from the 850 MHz
+records: the merge's display path through ECO 2's credit check (B0's
+worst at 850 MHz, +16.2 ps, extrapolated to -130 to -160 ps), the retry
+pick loop with ECO 1 (-85 to -125 ps), the error counters' carry chain in
+``sag_csr`` and the bank's tracker control, with the ports by interface.
+Before any means was chosen, B0's tree was synthesized and placed at
+1.0 ns with the grade's outline and budgets, and ``make g1000-classes``
+reported the worst path of each class at SS (``flow/path_classes.tcl``,
+ideal clocks and estimated wires at placement, the tree and extracted
+wires on the final layout). Cell and wire delay are the path's delay in
+cells and in nets, the bank's clock-to-output included in the cell part
+where a path starts at a bank pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - placed slack (ps)
+     - cells
+     - cell, wire delay (ps)
+     - final slack (ps)
+     - cells
+     - cell, wire delay (ps)
+   * - top
+     - merge display
+     - +171.0
+     - 19
+     - 489, 28
+     - +51.0
+     - 19
+     - 613, 16
+   * - top
+     - pick loop
+     - +99.5
+     - 20
+     - 726, 14
+     - +93.2
+     - 19
+     - 621, 14
+   * - top
+     - error counters
+     - +120.1
+     - 20
+     - 711, 6
+     - +98.9
+     - 20
+     - 674, 7
+   * - top
+     - mesh inputs
+     - +121.1
+     - 7
+     - 312, 18
+     - +21.2
+     - 10
+     - 386, 10
+   * - top
+     - mesh outputs
+     - +104.0
+     - 4
+     - 184, 31
+     - +91.3
+     - 3
+     - 178, 6
+   * - top
+     - directory inputs
+     - +323.1
+     - 5
+     - 176, 2
+     - +179.6
+     - 7
+     - 290, 2
+   * - top
+     - directory outputs
+     - +153.1
+     - 4
+     - 270, 31
+     - +119.4
+     - 4
+     - 278, 17
+   * - top
+     - AHB inputs, outputs
+     - +1663.1, +1085.8
+     - 4, 11
+     -
+     - +1611.1, +1033.9
+     - 4, 11
+     -
+   * - bank
+     - tracker control
+     - +82.2
+     - 20
+     - 737, 6
+     - +129.5
+     - 21
+     - 655, 7
+   * - bank
+     - inputs
+     - +34.1
+     - 10
+     - 300, 24
+     - +20.8
+     - 12
+     - 298, 14
+   * - bank
+     - outputs
+     - +73.3
+     - 7
+     - 325, 23
+     - +61.2
+     - 3
+     - 188, 0
+
+These are the figures of the fifth layout (run record "First layouts of
+the 1.0 GHz grade"). The second, with the same RTL and budgets, read the
+same order at placement (display +93.9 ps, pick loop +72.1 ps, error
+counters +67.8 ps, bank inputs +31.7 ps). Every class met the period at
+placement, and the cell delay is nearly all of each path, so no class
+called for an RTL change. The display path is not registered at the merge,
+no logic moved into the bank, and the latency stays at 8 cycles. Its
+850 MHz figure was that of ECO 2's cells added to the frozen A0 layout by
+the ECO stage. Laid out anew, the credit check is synthesized with the
+merge's pick, and the path has 19 cells and about 630 ps.
+
+The tightest class on the final layout is the mesh inputs: ``rsp_valid``
+and ``dat_valid`` reach the credit counters' adders directly, 470 ps after
+the clock, and at FF the same inputs need hold delay at those counters.
+The repair on the routed wires keeps 20 ps of setup margin at the top for
+them. The sign-off run of the grade reads the slack of each level on its
+own extraction.
+
+Not run: a timing of the 850 MHz B0 layouts at 1.0 ns, since the grade is
+laid out anew and its placement is what the classes were measured on.
