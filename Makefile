@@ -57,7 +57,8 @@ SIGNOFF_FLAGS ?=
 # The sign-off command runs alone, so it may take more threads than the layout, whose results depend on THREADS.
 SIGNOFF_THREADS ?= $(THREADS)
 
-export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION BANK_CORE BANK_M6_STRAP TOP_M7_STRAP CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION BANK_CORE BANK_M5_PITCH BANK_M6_STRAP TOP_M5_PITCH \
+	TOP_M5_BAND TOP_M7_STRAP CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
 	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
 	CTS_LEAF_BUFFER CTS_TOOL_ARGS HOLD_MARGIN FILL_CELLS LAYOUT_SETUP GDS_ALLOW_EMPTY
 
@@ -130,7 +131,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 # floorplan, power grid and scan swap
 $(BUILD)/$(1)/floorplan/inputs.sha256: FORCE | $(BUILD)/$(1)/synth/$(1).v
 	$$(call input_hash,$(BUILD)/$(1)/synth/$(1).v $(UPSTREAM_$(1)) $(PIN_SOURCE_$(1)) constraints/$(1).sdc flow/read_libs.tcl \
-		$(FLOORPLAN_SCRIPTS_$(1)),$(UTILIZATION) $(BANK_CORE) $(BANK_M6_STRAP) $(TOP_M7_STRAP) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(MACRO_PIN_KEEPOUT) $(CHANNEL_WIDTH) \
+		$(FLOORPLAN_SCRIPTS_$(1)),$(UTILIZATION) $(BANK_CORE) $(BANK_M5_PITCH) $(BANK_M6_STRAP) $(TOP_M5_PITCH) $(TOP_M5_BAND) $(TOP_M7_STRAP) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(MACRO_PIN_KEEPOUT) $(CHANNEL_WIDTH) \
 		$(HUB_STRIP_MIN) $(SDC_SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
@@ -287,12 +288,11 @@ signoff-checks-b0: b0-tree
 		xprop-top scan-top slvt-top flat-timing
 
 # speed grade 1.0 GHz
-# Revision B0's tree with the grade's own patch is laid out anew at both levels in build/g1000, by this Makefile
-# with the grade's settings.
+# Revision B0's tree is laid out anew at both levels in build/g1000, by this Makefile with the grade's settings.
 GRADE_MAKE_g1000 = $(MAKE) --no-print-directory GRADE=g1000 BUILD=build/g1000 \
 	RTL_FILES="build/eco/g1000/tree/rtl/sag_pkg.sv $$(ls build/eco/g1000/tree/rtl/*.sv | grep -v /sag_pkg.sv$$ | tr '\n' ' ')"
 
-.PHONY: g1000 g1000-place g1000-layout g1000-classes g1000-checks g1000-ci
+.PHONY: g1000 g1000-place g1000-layout g1000-classes g1000-checks g1000-ci g1000-handoff
 # The grade's top keeps the pins of the A0 top, and takes them from its layout.
 g1000: g1000-tree $(BUILD)/sag_top/final/final.odb
 	$(GRADE_MAKE_g1000) sag_bank sag_bank-views sag_top
@@ -309,6 +309,10 @@ g1000-checks: g1000-tree
 	$(GRADE_MAKE_g1000) -k FLAT_TOP_OUT=build/signoff/sag_top_g1000 FLAT_BANK_OUT=build/signoff/sag_bank_g1000 \
 		xprop-bank xprop-top scan-bank scan-top slvt-bank slvt-top check flat-timing equiv-bank equiv-top \
 		handoff-g1000
+
+# hand-off views of the grade in build/handoff/g1000, with their checks and the pin-order comparison
+g1000-handoff: g1000-tree $(BUILD)/sag_top/final/final.odb
+	$(GRADE_MAKE_g1000) handoff-g1000
 
 # landing checks of the grade: the bank to its views with its floorplan check, and the top's netlist
 g1000-ci: g1000-tree

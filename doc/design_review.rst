@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below shows a
 failing case that was worked through the plan, and the plan was changed.
-A second reading of the plan added cases S1 to S6, and a reading of the
-landed A0 design added D1 to D5. The last column names the testbench run,
+A second reading of the plan added cases S1 to S6, a reading of the
+landed A0 design added D1 to D5, and a reading of the plan of the 1.0 GHz
+grade added G1 to G3. The last column names the testbench run,
 model or flow run that covers each one.
 
 .. list-table::
@@ -122,3 +123,18 @@ model or flow run that covers each one.
      - The requirements state 128 trackers in flight, but the workload averages 119 and the directory can allocate only the 120 normal trackers, so no run held 128.
      - A directed run moves requests into the reserved trackers through escalations and then fills the normal ones.
      - run ``test=full_occupancy`` (``FIGURE trackers_peak 128``, fails below 128)
+   * - G1
+     - high
+     - B0's worst path at 850 MHz runs from a bank's display pins through ECO 2's credit check into the completion credit count (+16.2 ps), already in SLVT cells, which scales to about -130 to -160 ps at 1.0 ns; the plan had named the error counter as the path to fix first.
+     - The display path is the first class, the pick loop with ECO 1 the second and the error counter the third; each is measured at placement before any means is chosen, and a register at the merge or display logic moved into the bank is made only where a report calls for it.
+     - ``make g1000-classes`` (run record "Path classes of the 1.0 GHz grade"): every class met 1.0 ns at placement and on the final layout, the display path at +51.0 ps, so no RTL change was made; run ``test=latency`` of the locked bench at 8 cycles
+   * - G2
+     - medium
+     - The outline is held and the starting utilization at 46%, which leaves the bank's synthesis about 36 um2 of start area; upsizing or added registers push it over one of the two.
+     - The bank's start area is checked at the first synthesis against 46% of its fixed core less the macros (2,159 um2 for the 850 MHz core), and synthesis takes threshold choice before upsizing.
+     - The grade's first synthesis gave 2,202 um2 (46.9%); with half the period for the bank's completion payload it gives 2,154 um2 (45.89%), held by the floorplan check (run record "First layouts of the 1.0 GHz grade")
+   * - G3
+     - low
+     - The top's constraints bound the ``clk``/``hclk`` crossing by a literal 1,176 ps, one period at 850 MHz only.
+     - The crossing bound is the ``clk`` period of the grade, read from ``CLK_PERIOD_PS`` in both modes.
+     - sign-off checks sdc and constrained of ``sag_top_g1000`` (``max_delays_ns`` of the run)

@@ -328,6 +328,47 @@ The bank's SS setup is 11 ps lower in the read-back, on the same path,
 with each cell a little slower than in sign-off's own extraction and
 timing.
 
+Speed grade 1.0 GHz
+-------------------
+
+The 1.0 GHz bin is revision B0's function laid out anew at both levels
+(``make g1000``). For the chip it changes only these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz (A0, B0)
+     - 1.0 GHz
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - power in the workload run, at TT
+     - @@P850
+     - @@P1000
+   * - supply current at 0.70 V
+     - @@I850
+     - @@I1000
+   * - static drop of the top, VDD and VSS
+     - 1.23%, 1.36%
+     - @@IRTOP
+   * - static drop in a bank
+     - 1.24%
+     - @@IRBANK
+   * - ``clk`` tree path at SS, TT, FF (ps)
+     - 302 to 379, 229 to 283, 187 to 231
+     - @@TREE
+
+The outline, the notch, every pin with its layer and place, the pin orders
+held by the directory and mesh owners, the M8 feed points, the port
+budgets in picoseconds, the uncertainties, the resets, the credits and
+the register map are those of revision B0. The chip's clock tree must
+bring ``clk`` early by the grade's own tree path, as above. The bank's
+supply pins are wider in the grade (M6 straps of 0.416 um), which the
+top's grid joins as before. The grade's views are built into
+``build/handoff/g1000/`` by ``make g1000-handoff``, with the same checks
+as the other revisions.
+
 Not analysed
 ------------
 

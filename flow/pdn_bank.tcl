@@ -9,7 +9,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name bank -pins {M6}
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BANK_M5_PITCH) -offset 0.3
 # The M6 straps are the bank's supply pins, and the top's M7 straps take the bank's current from them.
 lassign $::env(BANK_M6_STRAP) m6_width m6_spacing
 add_pdn_stripe -grid bank -layer M6 -width $m6_width -spacing $m6_spacing -pitch 5.4 -offset 0.513

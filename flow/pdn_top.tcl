@@ -11,7 +11,17 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -pins {M7}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 0.3
+# A band of the core may take a second set of M5 straps halfway between those above (TOP_M5_BAND, its west and
+# east ends in um from the core's west edge).
+if {[llength $::env(TOP_M5_BAND)] == 2} {
+    lassign $::env(TOP_M5_BAND) band_west band_east
+    set half [expr {$::env(TOP_M5_PITCH) / 2.0}]
+    set band_offset [expr {0.3 + $half + ceil(($band_west - 0.3 - $half) / $::env(TOP_M5_PITCH)) * $::env(TOP_M5_PITCH)}]
+    set band_straps [expr {int(floor(($band_east - $band_offset) / $::env(TOP_M5_PITCH))) + 1}]
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset $band_offset \
+        -number_of_straps $band_straps
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 lassign $::env(TOP_M7_STRAP) m7_width m7_spacing m7_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 5.4 -offset $m7_offset

@@ -11,9 +11,12 @@ CHANNEL_WIDTH = 12
 HUB_STRIP_MIN = 23
 
 # power grid
-# width and spacing of the bank's M6 straps, which are its supply pins, and width, spacing and offset of the top's
-# M7 straps, in um
+# pitch of the bank's M5 straps, width and spacing of its M6 straps, which are its supply pins, pitch of the top's
+# M5 straps and a band with a second set of them, and width, spacing and offset of the top's M7 straps, in um
+BANK_M5_PITCH = 5.4
 BANK_M6_STRAP = 0.288 0.096
+TOP_M5_PITCH = 5.4
+TOP_M5_BAND =
 TOP_M7_STRAP = 0.544 0.544 2.92
 
 # scan
