@@ -363,9 +363,9 @@ The outline, the notch, every pin with its layer and place, the pin orders
 held by the directory and mesh owners, the M8 feed points, the port
 budgets in picoseconds, the uncertainties, the resets, the credits and
 the register map are those of revision B0. The chip's clock tree must
-bring ``clk`` early by the grade's own tree path, as above. The bank's
-supply pins are wider in the grade (M6 straps of 0.416 um), which the
-top's grid joins as before. The grade's views are built into
+bring ``clk`` early by the grade's own tree path, as above. The top's grid
+has a second set of M5 straps under the notch, east of x = 139 um, inside
+the outline. The grade's views are built into
 ``build/handoff/g1000/`` by ``make g1000-handoff``, with the same checks
 as the other revisions.
 

@@ -239,9 +239,9 @@ channels, the layers and the split of the static drop.
    * - bank's share of the period, completion payload outputs
      - 40%
      - 50%
-   * - bank's M6 supply straps
-     - 0.288 um
-     - 0.416 um
+   * - top's M5 straps east of x = 139 um
+     - 5.4 um pitch
+     - two sets, 2.7 um apart
    * - setup margin of the top's repair on routed wires
      - none
      - 20 ps
@@ -292,15 +292,41 @@ and SLVT ones at the ends of the latest paths. SLVT stays far below its
 Power and clock
 ~~~~~~~~~~~~~~~
 
-The top's static drop is highest where a bank's current leaves its M6
-supply pins for the top's M7 straps. The sign-off analysis draws each
-bank's current at its pins' middle, and the drop there lies along the
-0.288 um M6 strap and in the V6 cuts under the crossing M7 strap. The
-grade widens the bank's M6 straps to 0.416 um, which lowers both, and
-keeps the top's M7 straps and the feed points on the 20 um M8 pitch. The
-widest M6 width of the kit, 0.544 um, left too few pin slots between the
-straps on the bank's east edge. The clock trees are built with the 850 MHz
-settings.
+The sign-off analysis draws each bank's current at one point in the middle
+of its supply pins, and at 850 MHz the top's worst drop lay there, along
+the bank's 0.288 um M6 strap to the nearest M7 strap and in the V6 cuts
+between them. Under the notch, east of the mirrored bank, the M7 straps
+end above their last VSS feed point (y = 120 um), and the header macros'
+clock buffers and the completion registers draw their current there. A
+band of the top east of x = 139 um takes a second set of M5 straps,
+halfway between the others, and keeps clear of the notch's inner corner,
+where the routing pinches. The feed points stay on the 20 um M8 pitch and
+the split of the drop between the levels is unchanged. The clock trees
+are built with the 850 MHz settings.
+
+The drop at the banks' pins scales with the banks' current and is over
+the top's share at 1.0 GHz. Wider M6 straps in the bank (0.416 um) brought
+it under, but moved the bank's own worst drop over its share, and halving
+the bank's M5 pitch, which cured that, changed the bank's pins so that the
+top's route at the inner corner did not close. The grade therefore keeps
+the bank's 850 MHz grid, and the top's drop stands open (run record "IR
+drop of the 1.0 GHz grade").
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - 850 MHz
+     - 1.0 GHz
+   * - bank M5 and M6 straps
+     - 0.12 um and 0.288 um at 5.4 um
+     - as at 850 MHz
+   * - top M5 straps
+     - 0.12 um at 5.4 um
+     - and a second set at 5.4 um, 2.7 um over, east of x = 139 um
+   * - top M6 and M7 straps
+     - 0.288 um and 0.544 um at 5.4 um
+     - as at 850 MHz
 
 Scan
 ----

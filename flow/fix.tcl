@@ -41,6 +41,17 @@ global_route -end_incremental
 
 lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route -output_drc $out/fix_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Where a call leaves violations, a further one goes on from its wires.
+proc route_violations {report} {
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+for {set call 1} {$call < 3 && [route_violations $out/fix_drc.rpt] > 0} {incr call} {
+    detailed_route -output_drc $out/fix_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+}
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/fix.odb

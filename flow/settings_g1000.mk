@@ -12,19 +12,9 @@ export PAYLOAD_OUTSIDE_PCT
 BANK_CORE = 80.946 81.000
 
 # power grid
-# The top's drop is highest where a bank's current leaves its M6 pin straps for the top's M7 straps, along the M6
-# strap and in its V6 cuts, so the bank's M6 straps are wider. The widest width of the kit's M6 width table (0.544 um) left
-# too few pin slots on the bank's east edge between the straps, so they take the next, 0.416 um.
-BANK_M6_STRAP = 0.416 0.096
-
-# At 1.0 GHz the bank's worst drop lies in the M1 and M2 rails and the M5 straps around a cluster of clock leaf
-# buffers, where a cell is up to 2.7 um along its rails from an M5 strap, so its M5 straps stand at half the
-# 850 MHz pitch. The same at the top took the tracks at the notch's inner corner, and its route did not converge.
-BANK_M5_PITCH = 2.7
-
 # The top's worst drop lies under the notch east of the mirrored bank, around the header macros' clock buffers and
-# the completion registers, at the dead end of the M7 straps above their last feed point (VSS at y = 120 um). That
-# band takes a second set of M5 straps, which keeps clear of the notch's inner corner.
+# the completion registers, at the dead ends of the M7 straps above their last VSS feed point (y = 120 um). That
+# band takes a second set of M5 straps, clear of the notch's inner corner, where the routing pinches.
 TOP_M5_BAND = 138 212
 
 # pins

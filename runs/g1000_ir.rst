@@ -21,9 +21,29 @@ were widened for the top (below), the same place read 1.61% on VDD::
 The currents there run along the 0.018 um M1 and M2 rails, up to 2.7 um
 from the nearest M5 strap, and then in that 0.12 um strap. The drop is
 local and moves with the placement of the leaf buffers, which the new pin
-slots had changed. The M5 straps now stand at 2.7 um, half the 850 MHz
-pitch, so no cell is more than 1.35 um from one, and the bank reads 0.78%
-and 0.83% at 34.9 mW.
+slots had changed. With M5 straps at 2.7 um, half the 850 MHz pitch, the
+bank read 0.78% and 0.83% at 34.9 mW. That bank's pins, placed anew,
+crowded the top's route at the notch's inner corner, and two top layouts
+on it left violations there after every call of the router (3 to 18 in
+the repair on the routed wires). The bank therefore keeps the 850 MHz M5
+pitch. With 0.416 um M6 straps its VDD drop would be 1.61%, so it keeps
+the 850 MHz M6 straps as well, and its own drop passes at 1.01% and 0.97%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank grid
+     - VDD, VSS
+     - top route
+   * - 850 MHz (M6 0.288 um, M5 at 5.4 um), released
+     - 1.01%, 0.97%
+     - clean
+   * - M6 0.416 um, M5 at 5.4 um
+     - 1.61%, 1.29%
+     - clean
+   * - M6 0.416 um, M5 at 2.7 um
+     - 0.78%, 0.83%
+     - 2 to 18 violations at the inner corner, not closed
 
 Top
 ---
@@ -45,7 +65,7 @@ at y = 120 um, since the chip's next VSS strap, at 140 um, crosses the
 notch. The header macros, their clock buffers and the completion output
 registers draw their current along those dead ends, and the cells in the
 rows below the notch reach them through their rails and the M5 straps.
-Three changes were tried:
+Four changes were tried:
 
 .. list-table::
    :header-rows: 1
@@ -53,19 +73,28 @@ Three changes were tried:
    * - change
      - how it was judged
      - VSS drop
-   * - none (M6 straps of the bank at 0.416 um)
+   * - M6 straps of the bank at 0.416 um
      - sign-off on the layout
-     - 1.73%
-   * - M7 straps at half pitch in the band under the notch, or everywhere
+     - 1.73% under the notch, 1.27% at ``u_bank3``'s pins
+   * - and M7 straps at half pitch in the band under the notch, or everywhere
      - the sign-off's own analysis script on that layout, with straps, V6 cuts and feed points added
      - 1.55% in both cases
-   * - M5 straps at half pitch over the whole top
+   * - and M5 straps at half pitch over the whole top, with the bank's at half pitch too
      - layout
      - not measured: the detailed route left 6,021 violations after eight iterations, at the notch's inner corner
-   * - M5 straps at half pitch east of x = 139 um only
-     - layout and sign-off
-     - @@BAND
+   * - and M5 straps at half pitch east of x = 139 um only
+     - sign-off's power and drop checks on the layout, with the banks' own power missing (their runs were partial)
+     - 0.96% under the notch, at ``u_header_store.u_ram_high`` (6.75 mV, against 10.5 mV before)
 
-The M7 change was not taken, since it left the drop above the share. The
-band of extra M5 straps keeps away from the inner corner, where the
-routing pinches.
+The band of M5 straps cures the drop under the notch, and it keeps away
+from the inner corner. The drop at the banks' pins needs the wider M6
+straps in the bank, and the bank cannot take them at 1.0 GHz, as above.
+The released grade has the band and the bank's 850 MHz grid, and its drop
+at the mirrored bank's pins, about 1.6% by the current ratio, stands open
+in ``signoff/pending``. The release run's figure is in the run record
+"Release 1.1".
+
+Not tried: M7 straps placed over each bank's middle, which would serve
+the analysis's single point of current rather than the bank's spread
+pins, and a change of the chip's feed points, which the integration notes
+hold.

@@ -1,8 +1,8 @@
-First layouts of the 1.0 GHz grade
-==================================
+Layouts of the 1.0 GHz grade
+============================
 
 Revision B0's tree was laid out at both levels with ``clk`` at 1.000 ns
-(``make g1000-layout``), five times in a row, each run changing only what
+(``make g1000-layout``), ten times in a row, each run changing only what
 the one before showed. Slacks below are the flow's own at the end of each
 stage (``build/g1000/LEVEL/STAGE/STAGE.slack``), at SS for setup and FF
 for hold, unless a sign-off run is named.
@@ -94,6 +94,55 @@ straps on the east edge fell short of the completion pins::
      - clean
      - equal
 
-The five layouts took 2 to 4 minutes each for both levels at eight
-threads. The rebuilt A0 layouts kept the checksums of release 1.0 for the
-bank and top DEF and GDS.
+Runs 6 to 10 changed the supply grids for the drop (run record "IR drop
+of the 1.0 GHz grade"). M5 straps at half pitch over the whole top (run 6)
+left 6,021 violations at the notch's inner corner after eight iterations,
+and the route was stopped. With M5 straps at half pitch in the bank and in
+a band of the top east of x = 139 um (runs 8 and 9), the route stage
+closed, but the repair on the routed wires left 2 to 18 violations at the
+inner corner after each call of the router::
+
+    [WARNING DRT-9910] 2 violations are left after 7 rounds; this call does not close the route.
+    [ERROR RCX-0577] 4 faults of the layout; no parasitics are kept.
+
+A further call goes on from the wires that a call leaves, so the repair
+now calls the router up to three times while violations remain. In run 9
+the first call still had 18 violations after 25 minutes, and the run was
+stopped. A top laid out on the same bank without the band (run 9b, at six
+threads) still had 5 violations at the corner when it was stopped, so the
+bank's new pin order, not the band, crowded the corner. Run 10 keeps the bank's M5
+pitch of 850 MHz with the band at the top, and both levels route clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bank grid
+     - top grid
+     - top route
+     - top setup, hold (ps)
+   * - 6
+     - M5 at 2.7 um
+     - M5 at 2.7 um
+     - 6,021 violations, stopped
+     -
+   * - 8, 9
+     - M5 at 2.7 um
+     - M5 band
+     - 2 to 18 violations in the repair
+     -
+   * - 9b
+     - M5 at 2.7 um
+     - 850 MHz
+     - 5 violations when stopped
+     -
+   * - 10
+     - 850 MHz M5
+     - M5 band
+     - clean
+     - +39.6, +16.2
+
+The layouts took 2 to 4 minutes each for both levels at eight threads,
+but for runs 8 and 9, whose routes took 10 to 20 minutes. The rebuilt A0
+layouts kept the checksums of release 1.0 for the bank and top DEF and
+GDS.

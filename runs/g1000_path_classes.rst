@@ -27,67 +27,67 @@ where a path starts at a bank pin.
      - cell, wire delay (ps)
    * - top
      - merge display
-     - +171.0
+     - +132.1
+     - 14
+     - 513, 33
+     - +96.2
      - 19
-     - 489, 28
-     - +51.0
-     - 19
-     - 613, 16
+     - 538, 19
    * - top
      - pick loop
-     - +99.5
+     - +128.5
      - 20
-     - 726, 14
-     - +93.2
+     - 692, 14
+     - +99.0
      - 19
-     - 621, 14
+     - 622, 13
    * - top
      - error counters
-     - +120.1
-     - 20
-     - 711, 6
-     - +98.9
-     - 20
-     - 674, 7
+     - +108.3
+     - 26
+     - 721, 7
+     - +106.9
+     - 21
+     - 681, 7
    * - top
      - mesh inputs
-     - +121.1
+     - +119.3
      - 7
-     - 312, 18
-     - +21.2
+     - 314, 18
+     - +39.1
      - 10
-     - 386, 10
+     - 388, 11
    * - top
      - mesh outputs
-     - +104.0
+     - +101.3
      - 4
-     - 184, 31
-     - +91.3
+     - 200, 31
+     - +105.5
      - 3
-     - 178, 6
+     - 125, 20
    * - top
      - directory inputs
-     - +323.1
-     - 5
-     - 176, 2
-     - +179.6
+     - +301.0
+     - 6
+     - 201, 2
+     - +209.6
      - 7
-     - 290, 2
+     - 253, 2
    * - top
      - directory outputs
-     - +153.1
+     - +154.2
      - 4
-     - 270, 31
-     - +119.4
+     - 272, 31
+     - +121.4
      - 4
-     - 278, 17
+     - 274, 16
    * - top
      - AHB inputs, outputs
-     - +1663.1, +1085.8
-     - 4, 11
+     - +1651.4, +1085.9
+     - 4, 12
      -
-     - +1611.1, +1033.9
-     - 4, 11
+     - +1623.4, +991.5
+     - 4, 12
      -
    * - bank
      - tracker control
@@ -114,16 +114,17 @@ where a path starts at a bank pin.
      - 3
      - 188, 0
 
-These are the figures of the fifth layout (run record "First layouts of
-the 1.0 GHz grade"). The second, with the same RTL and budgets, read the
-same order at placement (display +93.9 ps, pick loop +72.1 ps, error
-counters +67.8 ps, bank inputs +31.7 ps). Every class met the period at
+These are the figures of the tenth and released layout (run record
+"Layouts of the 1.0 GHz grade"). The second, with the same RTL and
+budgets but the 850 MHz grid, read the same order at placement (display
++93.9 ps, pick loop +72.1 ps, error counters +67.8 ps, bank inputs
++31.7 ps). Every class met the period at
 placement, and the cell delay is nearly all of each path, so no class
 called for an RTL change. The display path is not registered at the merge,
 no logic moved into the bank, and the latency stays at 8 cycles. Its
 850 MHz figure was that of ECO 2's cells added to the frozen A0 layout by
 the ECO stage. Laid out anew, the credit check is synthesized with the
-merge's pick, and the path has 19 cells and about 630 ps.
+merge's pick, and the path has 19 cells and about 560 ps.
 
 The tightest class on the final layout is the mesh inputs: ``rsp_valid``
 and ``dat_valid`` reach the credit counters' adders directly, 470 ps after

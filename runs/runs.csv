@@ -49,3 +49,13 @@ release_1_0 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
 release_1_0 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
 release_1_0 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
 release_1_0 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
+g1000_layout 1,sag_bank,final,43.4,0,10.6,0,,2201.5 start,
+g1000_layout 1,sag_top,grt,-61.2,-468.0,9.1,3,,,
+g1000_layout 2,sag_bank,final,16.2,0,12.4,0,0,2154.0 start,
+g1000_layout 2,sag_top,final,31.9,0,15.3,0,0,,
+g1000_layout 2 signoff,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,12987 synthesized
+g1000_layout 3,sag_top,final,1.4,0,16.7,0,0,,
+g1000_layout 4,sag_top,final,47.0,0,16.0,0,0,,
+g1000_layout 5,sag_bank,final,20.8,0,12.7,0,0,2154.0 start,
+g1000_layout 5,sag_top,final,20.3,0,16.7,0,0,,
+g1000_layout 5 signoff,sag_bank_g1000,signoff,27.1,0,12.5,0,0,,
