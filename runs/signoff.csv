@@ -20,6 +20,27 @@ sag_bank,setup_slack_ns,0.03914
 sag_bank,synth_cells,12959
 sag_bank,timed_endpoints,15126
 sag_bank,wire_length_um,172462
+sag_bank_g1000,bench_cpl_latency_cycles,8
+sag_bank_g1000,bench_cpl_lines_per_kcycle,500
+sag_bank_g1000,bench_cycles,5931
+sag_bank_g1000,bench_dat_beats_per_kcycle,1000
+sag_bank_g1000,bench_rsp_flits_per_kcycle,1000
+sag_bank_g1000,bench_trackers_in_flight,119
+sag_bank_g1000,bench_trackers_peak,128
+sag_bank_g1000,bench_window_end_ns,6536
+sag_bank_g1000,bench_window_start_ns,1832
+sag_bank_g1000,cell_area_um2,2513.5
+sag_bank_g1000,core_area_um2,6556.63
+sag_bank_g1000,die_area_um2,6911.09
+sag_bank_g1000,excepted_endpoints,0
+sag_bank_g1000,exceptions,2
+sag_bank_g1000,hold_slack_ns,0.011934
+sag_bank_g1000,period_ns,1
+sag_bank_g1000,power_mw,34.798
+sag_bank_g1000,setup_slack_ns,0.020311
+sag_bank_g1000,synth_cells,12987
+sag_bank_g1000,timed_endpoints,15126
+sag_bank_g1000,wire_length_um,167055
 sag_top,bench_cpl_latency_cycles,8
 sag_top,bench_cpl_lines_per_kcycle,500
 sag_top,bench_cycles,5931
@@ -88,3 +109,25 @@ sag_top_eco1,setup_slack_ns,0.048801
 sag_top_eco1,synth_cells,11946
 sag_top_eco1,timed_endpoints,17694
 sag_top_eco1,wire_length_um,409194
+sag_top_g1000,bench_cpl_latency_cycles,8
+sag_top_g1000,bench_cpl_lines_per_kcycle,500
+sag_top_g1000,bench_cycles,5931
+sag_top_g1000,bench_dat_beats_per_kcycle,1000
+sag_top_g1000,bench_rsp_flits_per_kcycle,1000
+sag_top_g1000,bench_trackers_in_flight,119
+sag_top_g1000,bench_trackers_peak,128
+sag_top_g1000,bench_window_end_ns,6536
+sag_top_g1000,bench_window_start_ns,1832
+sag_top_g1000,cell_area_um2,2730.99
+sag_top_g1000,core_area_um2,57499.3
+sag_top_g1000,die_area_um2,58547.7
+sag_top_g1000,excepted_endpoints,856
+sag_top_g1000,exceptions,12
+sag_top_g1000,hold_slack_ns,0.015655
+sag_top_g1000,max_delays_ns,5
+sag_top_g1000,period_ns,1
+sag_top_g1000,power_mw,162.783
+sag_top_g1000,setup_slack_ns,0.027086
+sag_top_g1000,synth_cells,12387
+sag_top_g1000,timed_endpoints,17694
+sag_top_g1000,wire_length_um,413942
