@@ -244,9 +244,11 @@ Hand-off views
 --------------
 
 ``make handoff-a0`` builds the views of both levels into
-``build/handoff/a0/sag_top/`` and ``build/handoff/a0/sag_bank/``, and
+``build/handoff/a0/sag_top/`` and ``build/handoff/a0/sag_bank/``,
 ``make handoff-b0`` builds those of revision B0 into ``build/handoff/b0/``
-from the B0 top and the unchanged bank. Each target ends with the checks
+from the B0 top and the unchanged bank, and ``make g1000-handoff`` those
+of the 1.0 GHz grade into ``build/handoff/g1000/`` from its own two
+levels. Each target ends with the checks
 below and, for the top, with the pin-order comparison.
 
 .. list-table::
@@ -328,6 +330,23 @@ The bank's SS setup is 11 ps lower in the read-back, on the same path,
 with each cell a little slower than in sign-off's own extraction and
 timing.
 
+The read-back lists every driver without parasitics. At the top there are
+50, at every corner and in both modes, the same in A0, B0 and the grade
+but for the adders' cell names. Each drives a net with no load and no
+port, which is never routed and so has no wire to extract. Forty-seven
+are read outputs of the header store that nothing reads (``rd_out[52]``
+to ``rd_out[63]`` of ``u_header_store.u_ram_low.u_macro`` and
+``rd_out[29]`` to ``rd_out[63]`` of ``u_header_store.u_ram_high.u_macro``),
+since the stored word is 81 bits wide and the two 128x64 macros hold 128.
+The other three are the unused carry outputs (CON) of full adders. The
+bank lists 42 of the same kind, the unread outputs ``rdata_out[36]`` to
+``rdata_out[45]`` of the third mask register file, which holds only 36 of
+the 128 mask bits, and 32 unused full-adder carries. Every other net is
+annotated, including those of the tie cells, of the constant outputs
+``hreadyout`` and ``hresp``, of the ports and of the bank's pins. The
+check fails on an unannotated driver whose net has a load, a port or a
+route, and on a partially annotated one.
+
 Speed grade 1.0 GHz
 -------------------
 
@@ -343,27 +362,30 @@ The 1.0 GHz bin is revision B0's function laid out anew at both levels
    * - ``clk`` period
      - 1.176 ns
      - 1.000 ns
-   * - power in the workload run, at TT
-     - @@P850
-     - @@P1000
+   * - power in the workload run, at TT, banks included
+     - 138.6 mW
+     - 162.8 mW
    * - supply current at 0.70 V
-     - @@I850
-     - @@I1000
+     - 198 mA
+     - 233 mA
    * - static drop of the top, VDD and VSS
      - 1.23%, 1.36%
-     - @@IRTOP
+     - 1.44%, 1.60% (over the 1.5% share, open)
    * - static drop in a bank
      - 1.24%
-     - @@IRBANK
-   * - ``clk`` tree path at SS, TT, FF (ps)
-     - 302 to 379, 229 to 283, 187 to 231
-     - @@TREE
+     - 1.01%, 0.97%
+   * - ``clk`` arrival at the top's registers, SS and FF (ps), from ``make clock-report-a0`` and ``-g1000``
+     - 287.7 to 356.7, 167.9 to 213.3
+     - 269.2 to 337.1, 159.5 to 199.6
 
 The outline, the notch, every pin with its layer and place, the pin orders
 held by the directory and mesh owners, the M8 feed points, the port
 budgets in picoseconds, the uncertainties, the resets, the credits and
 the register map are those of revision B0. The chip's clock tree must
-bring ``clk`` early by the grade's own tree path, as above. The top's grid
+bring ``clk`` early by the grade's own tree path, as above. The power and
+drop figures are those of the release run (run record "Release 1.1"), on
+the specification's memory powers and a workload without cell delays, so
+they are estimates, and the grade's top is not signed off on its drop. The top's grid
 has a second set of M5 straps under the notch, east of x = 139 um, inside
 the outline. The grade's views are built into
 ``build/handoff/g1000/`` by ``make g1000-handoff``, with the same checks

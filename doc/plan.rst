@@ -289,6 +289,13 @@ from LVT buffers, and the registers are RVT scan flops but for a few LVT
 and SLVT ones at the ends of the latest paths. SLVT stays far below its
 32% ceiling, so no cell is barred from it.
 
+The sign-off power check, at TT, puts the leakage of a bank's cells at
+0.020 mW at 1.0 GHz against 0.005 mW at 850 MHz, 0.015 mW of it in SLVT
+cells, and that of the top's own cells at 0.016 mW against 0.017 mW. The
+memories' 0.516 mW per bank and 0.258 mW at the top are the same, so the
+grade's thresholds add about 3% to a bank's leakage (``flow/leakage.py``
+on the sign-off runs' power tables, run record "Release 1.1").
+
 Power and clock
 ~~~~~~~~~~~~~~~
 

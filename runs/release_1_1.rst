@@ -1,0 +1,108 @@
+Release 1.1
+===========
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran on a clean
+clone of commit 40aeb27 with an empty ``build/``, at eight layout threads.
+It synthesized and laid out both levels of A0, made ECO 1 and B0 on the
+routed top, laid out both levels of the 1.0 GHz grade, ran the sign-off
+command on the six configurations one at a time, and then the project's
+checks on A0, B0 and the grade. The A0 and B0 layouts have the checksums
+of release 1.0, and the grade's DEF and GDS equal those of the working
+build. The run took from 18:50 to 21:11 with the sign-off at 14 threads. The
+figures were written to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - cells
+   * - ``sag_bank``
+     - PASS (28 passed)
+     - +39.1
+     - +11.8
+     - 1.24%
+     - 17,279 placed
+   * - ``sag_top`` (A0)
+     - PASS (29 passed)
+     - +48.8
+     - +14.9
+     - 1.23% VDD, 1.36% VSS
+     - 19,908 placed, 63,765 all levels
+   * - ``sag_top_eco1``
+     - PASS (30 passed)
+     - +48.8
+     - +14.6
+     - 1.23% VDD, 1.36% VSS
+     - 108 added, 0 moved
+   * - ``sag_top_b0`` (B0)
+     - PASS (30 passed)
+     - +16.2
+     - +15.5
+     - 1.23% VDD, 1.36% VSS
+     - 15 added, 0 moved (123 over both ECOs)
+   * - ``sag_bank_g1000``
+     - PASS (28 passed)
+     - +20.3
+     - +11.9
+     - 1.01% VDD, 0.97% VSS
+     - 17,410 placed
+   * - ``sag_top_g1000``
+     - FAIL (27 passed, bench failed, ir open)
+     - +27.1
+     - +15.7
+     - 1.44% VDD, 1.60% VSS
+     - 20,272 placed, 64,307 all levels
+
+The grade's top failed on the bench and stood open on its drop, as the
+pending list at that commit named::
+
+    FAIL  bench        14 of 16 items passed, 1079 s
+        fail run/test=escalation: %Error: build/eco/g1000/tree/tb/sag_ref_model.sv:268: Null pointer dereferenced
+        fail run/test=registers+ahb_reset: %Error: build/eco/g1000/tree/tb/sag_ref_model.sv:268: Null pointer dereferenced
+    OPEN  ir           1 of 2 items passed, 1349 s
+        fail drop/VSS: 1.5991 % (at most 1.5), 11.2 mV at u_bank3 (172.719, 39.393) [open: ...]
+    SIGNOFF FAIL sag_top_g1000 (not signed off): 27 passed; failed: bench; open: ir
+
+The two bench runs ran with the same plusargs, seed and period
+(``+period_ns=1.176``) as in ``sag_top_b0``, on a copy of the same tree,
+and both logs agree up to the stop, after the escalation test's line
+``alternating NACKs: moved 44 cycles after passing THRESHOLD``. There
+the reference model reads a request that it holds for no tracker when a
+DAT beat arrives, where its code means to count the beat as dropped. The
+two simulator builds differ only in the paths of their files, and no
+further cause was found before the release. The bench is locked for the
+grade, so both runs were listed in ``signoff/pending`` after this run, and
+the weakness in the README; the grade's top was not run again.
+
+The drop of the grade's top stands where the run record "IR drop of the
+1.0 GHz grade" expected it, 11.2 mV at the mirrored bank's pins, and the
+VDD drop is 1.44%. The grade's bank passed at 1.01% and 0.97%.
+
+The project's checks of the same run:
+
+- A0: reset X check (RTL and netlist, both levels), scan shift through 4 and 20 chains, SLVT share 0.5% (bank) and 1.4% (all levels), floorplan and scan targets of both levels, flat timing in func and shift at SS and FF (setup +39.1 ps, hold +11.8 ps), equivalence of both ECO layouts, hand-off views of A0 and B0, the B0 pin orders equal to A0's, and the clock report: all PASS.
+- B0: reset X check, scan shift through 20 chains (16,388 registers), SLVT share 1.5%, flat timing (setup +24.4 ps at SS, hold +11.8 ps at FF) and the clock report: all PASS.
+- 1.0 GHz grade: reset X check (RTL and netlist, both levels), scan shift through 4 and 20 chains, SLVT share 6.2% (bank) and 5.8% (all levels), floorplan and scan targets of both levels (bank 45.89% in the 850 MHz core), flat timing in func and shift at SS and FF (setup +29.1 ps, hold +11.9 ps), equivalence of both levels with B0's tree, hand-off views with the read-back (50 and 42 drivers without a load, no other unannotated one), both pin orders equal to A0's, and the clock report: all PASS.
+
+Mutants: each bank catches 29 of 30 and 19 of 20 in control logic, each
+top 30 of 30 and 19 of 20. Coverage is 100% of lines and branches at every
+configuration. The workload gives 1000 RSP flits, 1000 DAT beats and 500
+lines per 1000 cycles and an uncontended latency of 8 cycles in every
+configuration. The bench runs at the 1.176 ns period that the locked
+design file gives and counts in cycles, and the grade's power runs its
+workload at 1.0 ns.
+
+After the run, the two stopped bench runs of the grade's top were listed
+in ``signoff/pending`` (commit f12c23f), and ``sag_top_g1000`` alone was
+signed off again on the same build: @@RERUN
+
+Not run in this release: the protocol models (``make model``, outside
+``make signoff``), crosstalk analysis, any timing with SRAM views other
+than the kit's typical ones, and the path classes of the grade
+(``make g1000-classes``), which the run record "Path classes of the
+1.0 GHz grade" gives from the working build of the same layouts.
