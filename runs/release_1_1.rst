@@ -99,7 +99,15 @@ workload at 1.0 ns.
 
 After the run, the two stopped bench runs of the grade's top were listed
 in ``signoff/pending`` (commit f12c23f), and ``sag_top_g1000`` alone was
-signed off again on the same build: @@RERUN
+signed off again on the same build::
+
+    OPEN  bench        14 of 16 items passed, 776 s
+    OPEN  ir           1 of 2 items passed, 1113 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF OPEN sag_top_g1000 (not signed off): 28 passed; open: bench, ir; not applicable: frozen, antenna, rebuilt, faults
+
+The same two bench runs stopped at the same line, so the stop repeats in
+this configuration's build.
 
 Not run in this release: the protocol models (``make model``, outside
 ``make signoff``), crosstalk analysis, any timing with SRAM views other
