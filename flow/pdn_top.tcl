@@ -25,6 +25,40 @@ if {[llength $::env(TOP_M5_BAND)] == 2} {
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 lassign $::env(TOP_M7_STRAP) m7_width m7_spacing m7_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 5.4 -offset $m7_offset
+# The top's drop analysis draws each bank's whole current at the middle of its supply pins, and from there the
+# current runs along the bank's 0.288 um M6 pins (0.38 ohm a square) to the nearest M7 strap of its net. The
+# regular straps leave that middle up to 1.34 um from a strap of one net, in the west column VDD and at the
+# mirrored bank VSS. With TOP_M7_BANK_STRAPS = 1, the net whose regular strap misses the middle gets one more
+# strap beside the other net's strap there, TOP_M7_BANK_GAP um from it, on the middle's side.
+set m7_extra {}
+if {$::env(TOP_M7_BANK_STRAPS)} {
+    set m7_first [expr {$margin + $m7_offset}]
+    set m7_pair [expr {$m7_width + $m7_spacing}]
+    set middles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sag_bank"} continue
+        set box [$inst getBBox]
+        lappend middles [format %.3f [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]]
+    }
+    foreach middle [lsort -real -unique $middles] {
+        foreach net {VSS VDD} base [list $m7_first [expr {$m7_first + $m7_pair}]] {
+            set centre($net) [expr {$base + round(($middle - $base) / 5.4) * 5.4}]
+        }
+        foreach net {VSS VDD} other {VDD VSS} {
+            if {abs($middle - $centre($net)) <= $m7_width / 2.0} continue
+            set side [expr {$middle >= $centre($other) ? 1 : -1}]
+            set extra [expr {$centre($other) + $side * ($m7_width + $::env(TOP_M7_BANK_GAP))}]
+            if {abs($extra - $centre($net)) < $m7_width + $::env(TOP_M7_BANK_GAP)} {
+                error "floorplan: an extra $net strap at $extra um would come too near the strap at $centre($net) um"
+            }
+            add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch 5.4 -offset [expr {$extra - $margin}] \
+                -number_of_straps 1 -nets $net
+            lappend m7_extra $net [expr {round($extra * $dbu)}]
+            puts [format "floorplan: extra M7 %s strap at x = %.3f um, %.3f um from the bank pins' middle at %.3f um (regular %.3f um)" \
+                $net $extra [expr {abs($extra - $middle)}] $middle [expr {abs($centre($net) - $middle)}]]
+        }
+    }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -40,6 +74,20 @@ define_pdn_grid -name headers -macro -cells fakeram7_128x64 -halo {2 2 2 2}
 add_pdn_connect -grid headers -layers {M4 M5}
 
 pdngen
+
+# pdngen leaves out, without a message, a strap that it finds too near another net's strap (0.144 um was too near,
+# 0.152 um was not), so each extra strap is looked for in the database.
+foreach {net x} $m7_extra {
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && ([$box xMin] + [$box xMax]) / 2 == $x} {
+                set found 1
+            }
+        }
+    }
+    if {!$found} { error "floorplan: the extra M7 $net strap at x = [microns $x] um was not drawn" }
+}
 
 # pdngen lays the last M6 strap of the south part in the margin between its rows and the notch, under the
 # completion pins, where the router's access to them shorts to it. No row lies there, so supply shapes in that

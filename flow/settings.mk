@@ -12,12 +12,15 @@ HUB_STRIP_MIN = 23
 
 # power grid
 # pitch of the bank's M5 straps, width and spacing of its M6 straps, which are its supply pins, pitch of the top's
-# M5 straps and a band with a second set of them, and width, spacing and offset of the top's M7 straps, in um
+# M5 straps and a band with a second set of them, width, spacing and offset of the top's M7 straps, in um, and
+# extra M7 straps at the banks' middles (on or off) with their gap to the other net's strap, in um
 BANK_M5_PITCH = 5.4
 BANK_M6_STRAP = 0.288 0.096
 TOP_M5_PITCH = 5.4
 TOP_M5_BAND =
 TOP_M7_STRAP = 0.544 0.544 2.92
+TOP_M7_BANK_STRAPS = 0
+TOP_M7_BANK_GAP = 0.2
 
 # scan
 SYNC_FIRST_STAGES = *_sync.stage1*

@@ -16,6 +16,11 @@ BANK_CORE = 80.946 81.000
 # the completion registers, at the dead ends of the M7 straps above their last VSS feed point (y = 120 um). That
 # band takes a second set of M5 straps, clear of the notch's inner corner, where the routing pinches.
 TOP_M5_BAND = 138 212
+# The drop at the banks' pins: the analysis draws each bank's current at the middle of its M6 pins, and the
+# regular M7 straps leave that middle 1.34 um from a VDD strap (west column) and 1.32 um from a VSS strap (the
+# mirrored bank), along pins of 0.38 ohm a square. One more strap of that net stands beside the other net's strap
+# at each middle.
+TOP_M7_BANK_STRAPS = 1
 
 # pins
 # The top keeps the pins of the A0 layout, which the directory and mesh owners hold.

@@ -94,7 +94,81 @@ at the mirrored bank's pins, about 1.6% by the current ratio, stands open
 in ``signoff/pending``. The release run's figure is in the run record
 "Release 1.1".
 
-Not tried: M7 straps placed over each bank's middle, which would serve
-the analysis's single point of current rather than the bank's spread
-pins, and a change of the chip's feed points, which the integration notes
-hold.
+Not tried then: M7 straps placed over each bank's middle, and a change of
+the chip's feed points, which the integration notes hold.
+
+Extra M7 straps at the banks' middles
+-------------------------------------
+
+The drop files of the release run (``ir/VSS.current.csv`` and
+``VSS.voltage.csv`` of ``sag_top_g1000``) show how the analysis joins a
+bank: its whole current enters each of the bank's 15 M6 supply pins of a net
+at one x, the middle of the pins (41.553 um in the west column, 172.719 um
+for the mirrored ``u_bank3``), and runs along those 0.288 um pins, at
+0.38 ohm a square in the sign-off's resistances, to the nearest M7 strap of
+its net on either side. The regular M7 pattern leaves that middle 0.25 um
+from a VSS strap and 1.34 um from a VDD strap in the west column, and
+0.23 um from a VDD strap and 1.32 um from a VSS strap at ``u_bank3``. The
+drops at the banks follow those distances, not the banks' places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - VDD: nearest strap, drop
+     - VSS: nearest strap, drop
+   * - ``u_bank0``, ``u_bank1``, ``u_bank2`` (release run)
+     - 1.335 um; 9.8 to 10.1 mV
+     - 0.247 um; 5.1 to 7.2 mV
+   * - ``u_bank3`` (release run)
+     - 0.231 um; 6.5 mV
+     - 1.319 um; 11.2 mV (1.60%)
+
+On the pin of ``u_bank3`` at y = 39.39 um the segment of 1.32 um to the VSS
+strap at x = 171.4 um carried 4.3 mA, about 7.5 mV across its 4.6 squares:
+most of the 11.2 mV.
+
+So the grade's top takes one more M7 strap of the missing net at each
+middle (``TOP_M7_BANK_STRAPS = 1``, ``flow/pdn_top.tcl``): a VDD strap at
+x = 41.056 um over the west column and a VSS strap at x = 173.232 um over
+``u_bank3``, each 0.544 um wide and 0.2 um beside the other net's regular
+strap, 0.50 and 0.51 um from the middles. pdngen left out, without a
+message, a strap 0.144 um from the other net's (it drew one at 0.152 um), so
+the floorplan now fails when an extra strap is missing from the database;
+it did fail so at 0.144 um. The bank, its pins and the top's pins are
+unchanged, and the chip's M8 straps feed the new straps where they cross
+them, as every other M7 strap (20 more feed points in the sign-off
+configuration, from ``flow/power_sources.py``).
+
+Result on the working layout of the grade's top (placed and routed anew with
+the straps; the bank as released), ``signoff run ... --only power,ir`` with
+the bank's own full sign-off run (SIGNOFF PASS, 34.8 mW) beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run, 40aeb27
+     - with the extra straps
+   * - top drop, VDD
+     - 1.44% (``u_bank2``)
+     - 0.93% (``u_bank3``, 6.5 mV)
+   * - top drop, VSS
+     - 1.60% (``u_bank3``)
+     - 1.03% (``u_bank2``, 7.2 mV)
+   * - ``u_bank3`` VSS, ``u_bank0`` to ``u_bank2`` VDD
+     - 11.2 mV; 9.8 to 10.1 mV
+     - 7.1 mV; 6.1 to 6.3 mV
+   * - top power in the workload run
+     - 162.8 mW
+     - 162.5 mW
+
+The same layout passed the sign-off's grid, routing, drc and lvs checks
+(``--only``). The drop under the notch stays at 0.96% with the band of M5
+straps. The release run's figures are in the run record "Release 1.1".
+
+This fix follows the analysis's model: it draws each bank's current at one
+point, and the straps stand at that point. A bank's current really spreads
+over its whole area and reaches every crossing of its pins with the top's
+straps, so the straps shorten the real paths too, but less; the bank's own
+sign-off covers its drop from its pins inward (1.01% and 0.97%).

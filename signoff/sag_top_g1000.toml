@@ -52,84 +52,87 @@ sources.VDD = [
     ["M7", 37.488, 10.000], ["M7", 37.488, 30.000], ["M7", 37.488, 50.000], ["M7", 37.488, 70.000],
     ["M7", 37.488, 90.000], ["M7", 37.488, 110.000], ["M7", 37.488, 130.000], ["M7", 37.488, 150.000],
     ["M7", 37.488, 170.000], ["M7", 37.488, 190.000], ["M7", 37.488, 210.000], ["M7", 37.488, 230.000],
-    ["M7", 37.488, 250.000], ["M7", 37.488, 270.000], ["M7", 42.888, 10.000], ["M7", 42.888, 30.000],
-    ["M7", 42.888, 50.000], ["M7", 42.888, 70.000], ["M7", 42.888, 90.000], ["M7", 42.888, 110.000],
-    ["M7", 42.888, 130.000], ["M7", 42.888, 150.000], ["M7", 42.888, 170.000], ["M7", 42.888, 190.000],
-    ["M7", 42.888, 210.000], ["M7", 42.888, 230.000], ["M7", 42.888, 250.000], ["M7", 42.888, 270.000],
-    ["M7", 48.288, 10.000], ["M7", 48.288, 30.000], ["M7", 48.288, 50.000], ["M7", 48.288, 70.000],
-    ["M7", 48.288, 90.000], ["M7", 48.288, 110.000], ["M7", 48.288, 130.000], ["M7", 48.288, 150.000],
-    ["M7", 48.288, 170.000], ["M7", 48.288, 190.000], ["M7", 48.288, 210.000], ["M7", 48.288, 230.000],
-    ["M7", 48.288, 250.000], ["M7", 48.288, 270.000], ["M7", 53.688, 10.000], ["M7", 53.688, 30.000],
-    ["M7", 53.688, 50.000], ["M7", 53.688, 70.000], ["M7", 53.688, 90.000], ["M7", 53.688, 110.000],
-    ["M7", 53.688, 130.000], ["M7", 53.688, 150.000], ["M7", 53.688, 170.000], ["M7", 53.688, 190.000],
-    ["M7", 53.688, 210.000], ["M7", 53.688, 230.000], ["M7", 53.688, 250.000], ["M7", 53.688, 270.000],
-    ["M7", 59.088, 10.000], ["M7", 59.088, 30.000], ["M7", 59.088, 50.000], ["M7", 59.088, 70.000],
-    ["M7", 59.088, 90.000], ["M7", 59.088, 110.000], ["M7", 59.088, 130.000], ["M7", 59.088, 150.000],
-    ["M7", 59.088, 170.000], ["M7", 59.088, 190.000], ["M7", 59.088, 210.000], ["M7", 59.088, 230.000],
-    ["M7", 59.088, 250.000], ["M7", 59.088, 270.000], ["M7", 64.488, 10.000], ["M7", 64.488, 30.000],
-    ["M7", 64.488, 50.000], ["M7", 64.488, 70.000], ["M7", 64.488, 90.000], ["M7", 64.488, 110.000],
-    ["M7", 64.488, 130.000], ["M7", 64.488, 150.000], ["M7", 64.488, 170.000], ["M7", 64.488, 190.000],
-    ["M7", 64.488, 210.000], ["M7", 64.488, 230.000], ["M7", 64.488, 250.000], ["M7", 64.488, 270.000],
-    ["M7", 69.888, 10.000], ["M7", 69.888, 30.000], ["M7", 69.888, 50.000], ["M7", 69.888, 70.000],
-    ["M7", 69.888, 90.000], ["M7", 69.888, 110.000], ["M7", 69.888, 130.000], ["M7", 69.888, 150.000],
-    ["M7", 69.888, 170.000], ["M7", 69.888, 190.000], ["M7", 69.888, 210.000], ["M7", 69.888, 230.000],
-    ["M7", 69.888, 250.000], ["M7", 69.888, 270.000], ["M7", 75.288, 10.000], ["M7", 75.288, 30.000],
-    ["M7", 75.288, 50.000], ["M7", 75.288, 70.000], ["M7", 75.288, 90.000], ["M7", 75.288, 110.000],
-    ["M7", 75.288, 130.000], ["M7", 75.288, 150.000], ["M7", 75.288, 170.000], ["M7", 75.288, 190.000],
-    ["M7", 75.288, 210.000], ["M7", 75.288, 230.000], ["M7", 75.288, 250.000], ["M7", 75.288, 270.000],
-    ["M7", 80.688, 10.000], ["M7", 80.688, 30.000], ["M7", 80.688, 50.000], ["M7", 80.688, 70.000],
-    ["M7", 80.688, 90.000], ["M7", 80.688, 110.000], ["M7", 80.688, 130.000], ["M7", 80.688, 150.000],
-    ["M7", 80.688, 170.000], ["M7", 80.688, 190.000], ["M7", 80.688, 210.000], ["M7", 80.688, 230.000],
-    ["M7", 80.688, 250.000], ["M7", 80.688, 270.000], ["M7", 86.088, 10.000], ["M7", 86.088, 30.000],
-    ["M7", 86.088, 50.000], ["M7", 86.088, 70.000], ["M7", 86.088, 90.000], ["M7", 86.088, 110.000],
-    ["M7", 86.088, 130.000], ["M7", 86.088, 150.000], ["M7", 86.088, 170.000], ["M7", 86.088, 190.000],
-    ["M7", 86.088, 210.000], ["M7", 86.088, 230.000], ["M7", 86.088, 250.000], ["M7", 86.088, 270.000],
-    ["M7", 91.488, 10.000], ["M7", 91.488, 30.000], ["M7", 91.488, 50.000], ["M7", 91.488, 70.000],
-    ["M7", 91.488, 90.000], ["M7", 91.488, 110.000], ["M7", 91.488, 130.000], ["M7", 91.488, 150.000],
-    ["M7", 91.488, 170.000], ["M7", 91.488, 190.000], ["M7", 91.488, 210.000], ["M7", 91.488, 230.000],
-    ["M7", 91.488, 250.000], ["M7", 91.488, 270.000], ["M7", 96.888, 10.000], ["M7", 96.888, 30.000],
-    ["M7", 96.888, 50.000], ["M7", 96.888, 70.000], ["M7", 96.888, 90.000], ["M7", 96.888, 110.000],
-    ["M7", 96.888, 130.000], ["M7", 96.888, 150.000], ["M7", 96.888, 170.000], ["M7", 96.888, 190.000],
-    ["M7", 96.888, 210.000], ["M7", 96.888, 230.000], ["M7", 96.888, 250.000], ["M7", 96.888, 270.000],
-    ["M7", 102.288, 10.000], ["M7", 102.288, 30.000], ["M7", 102.288, 50.000], ["M7", 102.288, 70.000],
-    ["M7", 102.288, 90.000], ["M7", 102.288, 110.000], ["M7", 102.288, 130.000], ["M7", 102.288, 150.000],
-    ["M7", 102.288, 170.000], ["M7", 102.288, 190.000], ["M7", 102.288, 210.000], ["M7", 102.288, 230.000],
-    ["M7", 102.288, 250.000], ["M7", 102.288, 270.000], ["M7", 107.688, 10.000], ["M7", 107.688, 30.000],
-    ["M7", 107.688, 50.000], ["M7", 107.688, 70.000], ["M7", 107.688, 90.000], ["M7", 107.688, 110.000],
-    ["M7", 107.688, 130.000], ["M7", 113.088, 10.000], ["M7", 113.088, 30.000], ["M7", 113.088, 50.000],
-    ["M7", 113.088, 70.000], ["M7", 113.088, 90.000], ["M7", 113.088, 110.000], ["M7", 113.088, 130.000],
-    ["M7", 118.488, 10.000], ["M7", 118.488, 30.000], ["M7", 118.488, 50.000], ["M7", 118.488, 70.000],
-    ["M7", 118.488, 90.000], ["M7", 118.488, 110.000], ["M7", 118.488, 130.000], ["M7", 123.888, 10.000],
-    ["M7", 123.888, 30.000], ["M7", 123.888, 50.000], ["M7", 123.888, 70.000], ["M7", 123.888, 90.000],
-    ["M7", 123.888, 110.000], ["M7", 123.888, 130.000], ["M7", 129.288, 10.000], ["M7", 129.288, 30.000],
-    ["M7", 129.288, 50.000], ["M7", 129.288, 70.000], ["M7", 129.288, 90.000], ["M7", 129.288, 110.000],
-    ["M7", 129.288, 130.000], ["M7", 134.688, 10.000], ["M7", 134.688, 30.000], ["M7", 134.688, 50.000],
-    ["M7", 134.688, 70.000], ["M7", 134.688, 90.000], ["M7", 134.688, 110.000], ["M7", 134.688, 130.000],
-    ["M7", 140.088, 10.000], ["M7", 140.088, 30.000], ["M7", 140.088, 50.000], ["M7", 140.088, 70.000],
-    ["M7", 140.088, 90.000], ["M7", 140.088, 110.000], ["M7", 140.088, 130.000], ["M7", 145.488, 10.000],
-    ["M7", 145.488, 30.000], ["M7", 145.488, 50.000], ["M7", 145.488, 70.000], ["M7", 145.488, 90.000],
-    ["M7", 145.488, 110.000], ["M7", 145.488, 130.000], ["M7", 150.888, 10.000], ["M7", 150.888, 30.000],
-    ["M7", 150.888, 50.000], ["M7", 150.888, 70.000], ["M7", 150.888, 90.000], ["M7", 150.888, 110.000],
-    ["M7", 150.888, 130.000], ["M7", 156.288, 10.000], ["M7", 156.288, 30.000], ["M7", 156.288, 50.000],
-    ["M7", 156.288, 70.000], ["M7", 156.288, 90.000], ["M7", 156.288, 110.000], ["M7", 156.288, 130.000],
-    ["M7", 161.688, 10.000], ["M7", 161.688, 30.000], ["M7", 161.688, 50.000], ["M7", 161.688, 70.000],
-    ["M7", 161.688, 90.000], ["M7", 161.688, 110.000], ["M7", 161.688, 130.000], ["M7", 167.088, 10.000],
-    ["M7", 167.088, 30.000], ["M7", 167.088, 50.000], ["M7", 167.088, 70.000], ["M7", 167.088, 90.000],
-    ["M7", 167.088, 110.000], ["M7", 167.088, 130.000], ["M7", 172.488, 10.000], ["M7", 172.488, 30.000],
-    ["M7", 172.488, 50.000], ["M7", 172.488, 70.000], ["M7", 172.488, 90.000], ["M7", 172.488, 110.000],
-    ["M7", 172.488, 130.000], ["M7", 177.888, 10.000], ["M7", 177.888, 30.000], ["M7", 177.888, 50.000],
-    ["M7", 177.888, 70.000], ["M7", 177.888, 90.000], ["M7", 177.888, 110.000], ["M7", 177.888, 130.000],
-    ["M7", 183.288, 10.000], ["M7", 183.288, 30.000], ["M7", 183.288, 50.000], ["M7", 183.288, 70.000],
-    ["M7", 183.288, 90.000], ["M7", 183.288, 110.000], ["M7", 183.288, 130.000], ["M7", 188.688, 10.000],
-    ["M7", 188.688, 30.000], ["M7", 188.688, 50.000], ["M7", 188.688, 70.000], ["M7", 188.688, 90.000],
-    ["M7", 188.688, 110.000], ["M7", 188.688, 130.000], ["M7", 194.088, 10.000], ["M7", 194.088, 30.000],
-    ["M7", 194.088, 50.000], ["M7", 194.088, 70.000], ["M7", 194.088, 90.000], ["M7", 194.088, 110.000],
-    ["M7", 194.088, 130.000], ["M7", 199.488, 10.000], ["M7", 199.488, 30.000], ["M7", 199.488, 50.000],
-    ["M7", 199.488, 70.000], ["M7", 199.488, 90.000], ["M7", 199.488, 110.000], ["M7", 199.488, 130.000],
-    ["M7", 204.888, 10.000], ["M7", 204.888, 30.000], ["M7", 204.888, 50.000], ["M7", 204.888, 70.000],
-    ["M7", 204.888, 90.000], ["M7", 204.888, 110.000], ["M7", 204.888, 130.000], ["M7", 210.288, 10.000],
-    ["M7", 210.288, 30.000], ["M7", 210.288, 50.000], ["M7", 210.288, 70.000], ["M7", 210.288, 90.000],
-    ["M7", 210.288, 110.000], ["M7", 210.288, 130.000],
+    ["M7", 37.488, 250.000], ["M7", 37.488, 270.000], ["M7", 41.056, 10.000], ["M7", 41.056, 30.000],
+    ["M7", 41.056, 50.000], ["M7", 41.056, 70.000], ["M7", 41.056, 90.000], ["M7", 41.056, 110.000],
+    ["M7", 41.056, 130.000], ["M7", 41.056, 150.000], ["M7", 41.056, 170.000], ["M7", 41.056, 190.000],
+    ["M7", 41.056, 210.000], ["M7", 41.056, 230.000], ["M7", 41.056, 250.000], ["M7", 41.056, 270.000],
+    ["M7", 42.888, 10.000], ["M7", 42.888, 30.000], ["M7", 42.888, 50.000], ["M7", 42.888, 70.000],
+    ["M7", 42.888, 90.000], ["M7", 42.888, 110.000], ["M7", 42.888, 130.000], ["M7", 42.888, 150.000],
+    ["M7", 42.888, 170.000], ["M7", 42.888, 190.000], ["M7", 42.888, 210.000], ["M7", 42.888, 230.000],
+    ["M7", 42.888, 250.000], ["M7", 42.888, 270.000], ["M7", 48.288, 10.000], ["M7", 48.288, 30.000],
+    ["M7", 48.288, 50.000], ["M7", 48.288, 70.000], ["M7", 48.288, 90.000], ["M7", 48.288, 110.000],
+    ["M7", 48.288, 130.000], ["M7", 48.288, 150.000], ["M7", 48.288, 170.000], ["M7", 48.288, 190.000],
+    ["M7", 48.288, 210.000], ["M7", 48.288, 230.000], ["M7", 48.288, 250.000], ["M7", 48.288, 270.000],
+    ["M7", 53.688, 10.000], ["M7", 53.688, 30.000], ["M7", 53.688, 50.000], ["M7", 53.688, 70.000],
+    ["M7", 53.688, 90.000], ["M7", 53.688, 110.000], ["M7", 53.688, 130.000], ["M7", 53.688, 150.000],
+    ["M7", 53.688, 170.000], ["M7", 53.688, 190.000], ["M7", 53.688, 210.000], ["M7", 53.688, 230.000],
+    ["M7", 53.688, 250.000], ["M7", 53.688, 270.000], ["M7", 59.088, 10.000], ["M7", 59.088, 30.000],
+    ["M7", 59.088, 50.000], ["M7", 59.088, 70.000], ["M7", 59.088, 90.000], ["M7", 59.088, 110.000],
+    ["M7", 59.088, 130.000], ["M7", 59.088, 150.000], ["M7", 59.088, 170.000], ["M7", 59.088, 190.000],
+    ["M7", 59.088, 210.000], ["M7", 59.088, 230.000], ["M7", 59.088, 250.000], ["M7", 59.088, 270.000],
+    ["M7", 64.488, 10.000], ["M7", 64.488, 30.000], ["M7", 64.488, 50.000], ["M7", 64.488, 70.000],
+    ["M7", 64.488, 90.000], ["M7", 64.488, 110.000], ["M7", 64.488, 130.000], ["M7", 64.488, 150.000],
+    ["M7", 64.488, 170.000], ["M7", 64.488, 190.000], ["M7", 64.488, 210.000], ["M7", 64.488, 230.000],
+    ["M7", 64.488, 250.000], ["M7", 64.488, 270.000], ["M7", 69.888, 10.000], ["M7", 69.888, 30.000],
+    ["M7", 69.888, 50.000], ["M7", 69.888, 70.000], ["M7", 69.888, 90.000], ["M7", 69.888, 110.000],
+    ["M7", 69.888, 130.000], ["M7", 69.888, 150.000], ["M7", 69.888, 170.000], ["M7", 69.888, 190.000],
+    ["M7", 69.888, 210.000], ["M7", 69.888, 230.000], ["M7", 69.888, 250.000], ["M7", 69.888, 270.000],
+    ["M7", 75.288, 10.000], ["M7", 75.288, 30.000], ["M7", 75.288, 50.000], ["M7", 75.288, 70.000],
+    ["M7", 75.288, 90.000], ["M7", 75.288, 110.000], ["M7", 75.288, 130.000], ["M7", 75.288, 150.000],
+    ["M7", 75.288, 170.000], ["M7", 75.288, 190.000], ["M7", 75.288, 210.000], ["M7", 75.288, 230.000],
+    ["M7", 75.288, 250.000], ["M7", 75.288, 270.000], ["M7", 80.688, 10.000], ["M7", 80.688, 30.000],
+    ["M7", 80.688, 50.000], ["M7", 80.688, 70.000], ["M7", 80.688, 90.000], ["M7", 80.688, 110.000],
+    ["M7", 80.688, 130.000], ["M7", 80.688, 150.000], ["M7", 80.688, 170.000], ["M7", 80.688, 190.000],
+    ["M7", 80.688, 210.000], ["M7", 80.688, 230.000], ["M7", 80.688, 250.000], ["M7", 80.688, 270.000],
+    ["M7", 86.088, 10.000], ["M7", 86.088, 30.000], ["M7", 86.088, 50.000], ["M7", 86.088, 70.000],
+    ["M7", 86.088, 90.000], ["M7", 86.088, 110.000], ["M7", 86.088, 130.000], ["M7", 86.088, 150.000],
+    ["M7", 86.088, 170.000], ["M7", 86.088, 190.000], ["M7", 86.088, 210.000], ["M7", 86.088, 230.000],
+    ["M7", 86.088, 250.000], ["M7", 86.088, 270.000], ["M7", 91.488, 10.000], ["M7", 91.488, 30.000],
+    ["M7", 91.488, 50.000], ["M7", 91.488, 70.000], ["M7", 91.488, 90.000], ["M7", 91.488, 110.000],
+    ["M7", 91.488, 130.000], ["M7", 91.488, 150.000], ["M7", 91.488, 170.000], ["M7", 91.488, 190.000],
+    ["M7", 91.488, 210.000], ["M7", 91.488, 230.000], ["M7", 91.488, 250.000], ["M7", 91.488, 270.000],
+    ["M7", 96.888, 10.000], ["M7", 96.888, 30.000], ["M7", 96.888, 50.000], ["M7", 96.888, 70.000],
+    ["M7", 96.888, 90.000], ["M7", 96.888, 110.000], ["M7", 96.888, 130.000], ["M7", 96.888, 150.000],
+    ["M7", 96.888, 170.000], ["M7", 96.888, 190.000], ["M7", 96.888, 210.000], ["M7", 96.888, 230.000],
+    ["M7", 96.888, 250.000], ["M7", 96.888, 270.000], ["M7", 102.288, 10.000], ["M7", 102.288, 30.000],
+    ["M7", 102.288, 50.000], ["M7", 102.288, 70.000], ["M7", 102.288, 90.000], ["M7", 102.288, 110.000],
+    ["M7", 102.288, 130.000], ["M7", 102.288, 150.000], ["M7", 102.288, 170.000], ["M7", 102.288, 190.000],
+    ["M7", 102.288, 210.000], ["M7", 102.288, 230.000], ["M7", 102.288, 250.000], ["M7", 102.288, 270.000],
+    ["M7", 107.688, 10.000], ["M7", 107.688, 30.000], ["M7", 107.688, 50.000], ["M7", 107.688, 70.000],
+    ["M7", 107.688, 90.000], ["M7", 107.688, 110.000], ["M7", 107.688, 130.000], ["M7", 113.088, 10.000],
+    ["M7", 113.088, 30.000], ["M7", 113.088, 50.000], ["M7", 113.088, 70.000], ["M7", 113.088, 90.000],
+    ["M7", 113.088, 110.000], ["M7", 113.088, 130.000], ["M7", 118.488, 10.000], ["M7", 118.488, 30.000],
+    ["M7", 118.488, 50.000], ["M7", 118.488, 70.000], ["M7", 118.488, 90.000], ["M7", 118.488, 110.000],
+    ["M7", 118.488, 130.000], ["M7", 123.888, 10.000], ["M7", 123.888, 30.000], ["M7", 123.888, 50.000],
+    ["M7", 123.888, 70.000], ["M7", 123.888, 90.000], ["M7", 123.888, 110.000], ["M7", 123.888, 130.000],
+    ["M7", 129.288, 10.000], ["M7", 129.288, 30.000], ["M7", 129.288, 50.000], ["M7", 129.288, 70.000],
+    ["M7", 129.288, 90.000], ["M7", 129.288, 110.000], ["M7", 129.288, 130.000], ["M7", 134.688, 10.000],
+    ["M7", 134.688, 30.000], ["M7", 134.688, 50.000], ["M7", 134.688, 70.000], ["M7", 134.688, 90.000],
+    ["M7", 134.688, 110.000], ["M7", 134.688, 130.000], ["M7", 140.088, 10.000], ["M7", 140.088, 30.000],
+    ["M7", 140.088, 50.000], ["M7", 140.088, 70.000], ["M7", 140.088, 90.000], ["M7", 140.088, 110.000],
+    ["M7", 140.088, 130.000], ["M7", 145.488, 10.000], ["M7", 145.488, 30.000], ["M7", 145.488, 50.000],
+    ["M7", 145.488, 70.000], ["M7", 145.488, 90.000], ["M7", 145.488, 110.000], ["M7", 145.488, 130.000],
+    ["M7", 150.888, 10.000], ["M7", 150.888, 30.000], ["M7", 150.888, 50.000], ["M7", 150.888, 70.000],
+    ["M7", 150.888, 90.000], ["M7", 150.888, 110.000], ["M7", 150.888, 130.000], ["M7", 156.288, 10.000],
+    ["M7", 156.288, 30.000], ["M7", 156.288, 50.000], ["M7", 156.288, 70.000], ["M7", 156.288, 90.000],
+    ["M7", 156.288, 110.000], ["M7", 156.288, 130.000], ["M7", 161.688, 10.000], ["M7", 161.688, 30.000],
+    ["M7", 161.688, 50.000], ["M7", 161.688, 70.000], ["M7", 161.688, 90.000], ["M7", 161.688, 110.000],
+    ["M7", 161.688, 130.000], ["M7", 167.088, 10.000], ["M7", 167.088, 30.000], ["M7", 167.088, 50.000],
+    ["M7", 167.088, 70.000], ["M7", 167.088, 90.000], ["M7", 167.088, 110.000], ["M7", 167.088, 130.000],
+    ["M7", 172.488, 10.000], ["M7", 172.488, 30.000], ["M7", 172.488, 50.000], ["M7", 172.488, 70.000],
+    ["M7", 172.488, 90.000], ["M7", 172.488, 110.000], ["M7", 172.488, 130.000], ["M7", 177.888, 10.000],
+    ["M7", 177.888, 30.000], ["M7", 177.888, 50.000], ["M7", 177.888, 70.000], ["M7", 177.888, 90.000],
+    ["M7", 177.888, 110.000], ["M7", 177.888, 130.000], ["M7", 183.288, 10.000], ["M7", 183.288, 30.000],
+    ["M7", 183.288, 50.000], ["M7", 183.288, 70.000], ["M7", 183.288, 90.000], ["M7", 183.288, 110.000],
+    ["M7", 183.288, 130.000], ["M7", 188.688, 10.000], ["M7", 188.688, 30.000], ["M7", 188.688, 50.000],
+    ["M7", 188.688, 70.000], ["M7", 188.688, 90.000], ["M7", 188.688, 110.000], ["M7", 188.688, 130.000],
+    ["M7", 194.088, 10.000], ["M7", 194.088, 30.000], ["M7", 194.088, 50.000], ["M7", 194.088, 70.000],
+    ["M7", 194.088, 90.000], ["M7", 194.088, 110.000], ["M7", 194.088, 130.000], ["M7", 199.488, 10.000],
+    ["M7", 199.488, 30.000], ["M7", 199.488, 50.000], ["M7", 199.488, 70.000], ["M7", 199.488, 90.000],
+    ["M7", 199.488, 110.000], ["M7", 199.488, 130.000], ["M7", 204.888, 10.000], ["M7", 204.888, 30.000],
+    ["M7", 204.888, 50.000], ["M7", 204.888, 70.000], ["M7", 204.888, 90.000], ["M7", 204.888, 110.000],
+    ["M7", 204.888, 130.000], ["M7", 210.288, 10.000], ["M7", 210.288, 30.000], ["M7", 210.288, 50.000],
+    ["M7", 210.288, 70.000], ["M7", 210.288, 90.000], ["M7", 210.288, 110.000], ["M7", 210.288, 130.000],
 ]
 sources.VSS = [
     ["M7", 4.000, 20.000], ["M7", 4.000, 40.000], ["M7", 4.000, 60.000], ["M7", 4.000, 80.000],
@@ -215,15 +218,16 @@ sources.VSS = [
     ["M7", 166.000, 20.000], ["M7", 166.000, 40.000], ["M7", 166.000, 60.000], ["M7", 166.000, 80.000],
     ["M7", 166.000, 100.000], ["M7", 166.000, 120.000], ["M7", 171.400, 20.000], ["M7", 171.400, 40.000],
     ["M7", 171.400, 60.000], ["M7", 171.400, 80.000], ["M7", 171.400, 100.000], ["M7", 171.400, 120.000],
-    ["M7", 176.800, 20.000], ["M7", 176.800, 40.000], ["M7", 176.800, 60.000], ["M7", 176.800, 80.000],
-    ["M7", 176.800, 100.000], ["M7", 176.800, 120.000], ["M7", 182.200, 20.000], ["M7", 182.200, 40.000],
-    ["M7", 182.200, 60.000], ["M7", 182.200, 80.000], ["M7", 182.200, 100.000], ["M7", 182.200, 120.000],
-    ["M7", 187.600, 20.000], ["M7", 187.600, 40.000], ["M7", 187.600, 60.000], ["M7", 187.600, 80.000],
-    ["M7", 187.600, 100.000], ["M7", 187.600, 120.000], ["M7", 193.000, 20.000], ["M7", 193.000, 40.000],
-    ["M7", 193.000, 60.000], ["M7", 193.000, 80.000], ["M7", 193.000, 100.000], ["M7", 193.000, 120.000],
-    ["M7", 198.400, 20.000], ["M7", 198.400, 40.000], ["M7", 198.400, 60.000], ["M7", 198.400, 80.000],
-    ["M7", 198.400, 100.000], ["M7", 198.400, 120.000], ["M7", 203.800, 20.000], ["M7", 203.800, 40.000],
-    ["M7", 203.800, 60.000], ["M7", 203.800, 80.000], ["M7", 203.800, 100.000], ["M7", 203.800, 120.000],
-    ["M7", 209.200, 20.000], ["M7", 209.200, 40.000], ["M7", 209.200, 60.000], ["M7", 209.200, 80.000],
-    ["M7", 209.200, 100.000], ["M7", 209.200, 120.000],
+    ["M7", 173.232, 20.000], ["M7", 173.232, 40.000], ["M7", 173.232, 60.000], ["M7", 173.232, 80.000],
+    ["M7", 173.232, 100.000], ["M7", 173.232, 120.000], ["M7", 176.800, 20.000], ["M7", 176.800, 40.000],
+    ["M7", 176.800, 60.000], ["M7", 176.800, 80.000], ["M7", 176.800, 100.000], ["M7", 176.800, 120.000],
+    ["M7", 182.200, 20.000], ["M7", 182.200, 40.000], ["M7", 182.200, 60.000], ["M7", 182.200, 80.000],
+    ["M7", 182.200, 100.000], ["M7", 182.200, 120.000], ["M7", 187.600, 20.000], ["M7", 187.600, 40.000],
+    ["M7", 187.600, 60.000], ["M7", 187.600, 80.000], ["M7", 187.600, 100.000], ["M7", 187.600, 120.000],
+    ["M7", 193.000, 20.000], ["M7", 193.000, 40.000], ["M7", 193.000, 60.000], ["M7", 193.000, 80.000],
+    ["M7", 193.000, 100.000], ["M7", 193.000, 120.000], ["M7", 198.400, 20.000], ["M7", 198.400, 40.000],
+    ["M7", 198.400, 60.000], ["M7", 198.400, 80.000], ["M7", 198.400, 100.000], ["M7", 198.400, 120.000],
+    ["M7", 203.800, 20.000], ["M7", 203.800, 40.000], ["M7", 203.800, 60.000], ["M7", 203.800, 80.000],
+    ["M7", 203.800, 100.000], ["M7", 203.800, 120.000], ["M7", 209.200, 20.000], ["M7", 209.200, 40.000],
+    ["M7", 209.200, 60.000], ["M7", 209.200, 80.000], ["M7", 209.200, 100.000], ["M7", 209.200, 120.000],
 ]
