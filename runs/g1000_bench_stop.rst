@@ -1,0 +1,86 @@
+Bench stops of the 1.0 GHz grade
+================================
+
+In the release run of commit 40aeb27 (run record "Release 1.1") the sign-off
+bench of ``sag_top_g1000`` stopped in two of its twelve runs,
+``test=escalation`` and ``test=registers+ahb_reset``::
+
+    %Error: .../build/eco/g1000/tree/tb/sag_ref_model.sv:268: Null pointer dereferenced
+
+while ``sag_top_b0`` passed both runs on the same tree, with the same
+plusargs, seed and period. The grade's tree and B0's differ only in the file
+paths of their ``design.json``. Each figure below was read from the files of
+that release run, or from Verilator runs (5.046, the sign-off's simulator)
+with the sign-off's own command line, as written in its ``bench/build.log.cmd``,
+with only the tree's folder changed.
+
+The cause
+---------
+
+Line 268 of the locked reference model is::
+
+    if (r == null || r.beats >= 2) begin
+
+A DAT beat for a tracker that owns no request takes the first operand, and the
+second must then not be read. The C++ that the simulator generated for the two
+builds of the release run differs at this line alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - generated condition
+     - the two runs
+   * - ``sag_top_b0``
+     - ``((VlNull{} == r) || VL_LTES_III(32, 2U, VL_NULL_CHECK(r, ...)``
+     - pass
+   * - ``sag_top_g1000``
+     - ``((VlNull{} == r) | VL_LTES_III(32, 2U, VL_NULL_CHECK(r, ...)``
+     - stop at line 268
+
+The bitwise OR evaluates the null check on both paths, which breaks the short
+circuit that the language gives ``||``. Which form the simulator emits depends
+on the absolute paths of the sources, and on nothing else seen here. The same
+B0 tree was verilated at several paths (only the condition at line 268
+compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree's folder
+     - condition
+   * - release clone, ``build/eco/b0/tree``
+     - ``||``
+   * - release clone, ``build/eco/g1000/tree``
+     - ``|``
+   * - working checkout, ``build/eco/b0/tree`` (three runs)
+     - ``|`` each time
+   * - working checkout, ``build/eco/g1000/tree``
+     - ``||``
+   * - copies under four short folders and six folders of 33 to 38 characters
+     - ``||``
+   * - a copy at the release clone's relative path under another root
+     - ``||``
+
+So the stop is the simulator's, and it is repeatable for one path: the release
+clone's path stops the grade and not B0, the working checkout's would stop B0
+and not the grade. The runs and the DUT's behaviour are otherwise the same: in
+the project's simulator, run ``test=escalation`` of the grade's tree prints
+the same lines as B0's sign-off run (44 cycles of alternating NACKs, 29 of 29
+copy races, 13,352 cycles) and ends ``BENCH PASS``.
+
+What stands in
+--------------
+
+The locked bench is not changed, and the sign-off command is not changed. The
+two runs stand open in ``signoff/pending`` with reasons that start with
+'tool:'. ``make g1000-bench`` runs all twelve runs of the grade's tree in the
+project's simulator, with the sign-off's plusargs and period (each passes on
+exit 0 with ``BENCH PASS`` last); ``make signoff`` runs it after the sign-off
+runs. All twelve passed on the tree of this record.
+
+Not done: the simulator's optimisation was not traced further than the
+generated code, and no other path than those above was tried. A checkout at
+another path may stop a different level's bench in the same way (CI builds
+B0's bench at its own path); such a stop is this one if its generated
+condition at line 268 is a bitwise OR.
