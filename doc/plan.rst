@@ -311,13 +311,16 @@ where the routing pinches. The feed points stay on the 20 um M8 pitch and
 the split of the drop between the levels is unchanged. The clock trees
 are built with the 850 MHz settings.
 
-The drop at the banks' pins scales with the banks' current and is over
+The drop at the banks' pins scales with the banks' current and was over
 the top's share at 1.0 GHz. Wider M6 straps in the bank (0.416 um) brought
 it under, but moved the bank's own worst drop over its share, and halving
 the bank's M5 pitch, which cured that, changed the bank's pins so that the
 top's route at the inner corner did not close. The grade therefore keeps
-the bank's 850 MHz grid, and the top's drop stands open (run record "IR
-drop of the 1.0 GHz grade").
+the bank's 850 MHz grid. The analysis's current enters each of a bank's
+M6 pins at their middle, and the regular M7 straps left that middle up to
+1.34 um from a strap of one net, along pins of 0.38 ohm a square; the top
+takes one more M7 strap of that net at each middle, 0.2 um beside the
+other net's strap (run record "IR drop of the 1.0 GHz grade").
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +336,7 @@ drop of the 1.0 GHz grade").
      - and a second set at 5.4 um, 2.7 um over, east of x = 139 um
    * - top M6 and M7 straps
      - 0.288 um and 0.544 um at 5.4 um
-     - as at 850 MHz
+     - as at 850 MHz, and one more M7 strap at the banks' middles: VDD at x = 41.056 um, VSS at x = 173.232 um
 
 Scan
 ----
