@@ -224,6 +224,14 @@ doc/layout.png: $(BUILD)/sag_top/final/final.odb flow/image.tcl
 	ROUTED=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/picture/image.log 2>&1 || (tail build/picture/image.log; false)
 	cp build/picture/layout.png $@
 
+# the routed top of the 1.0 GHz grade, at the same resolution, with the grade's bank abstract
+doc/layout_g1000.png: $(BUILD)/g1000/sag_top/final/final.odb flow/image.tcl
+	@mkdir -p build/picture_g1000
+	IN_DEF=$(BUILD)/g1000/sag_top/final/sag_top.def OUT_DIR=$(CURDIR)/build/picture_g1000 LIB_FILES="$(SLOW_LIB_FILES)" \
+	MACRO_LEFS="$(subst $(BUILD)/sag_bank/,$(BUILD)/g1000/sag_bank/,$(MACRO_LEFS_sag_top))" ROUTING_LAYERS=$(sag_top_ROUTING_LAYERS) IMAGE_RESOLUTION=0.6 \
+	ROUTED=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > build/picture_g1000/image.log 2>&1 || (tail build/picture_g1000/image.log; false)
+	cp build/picture_g1000/layout.png $@
+
 # clock arrival at the top's header macros against its registers, on the final layout at each corner
 $(BUILD)/sag_top/final/macro_clock.rpt: $(BUILD)/sag_top/final/final.odb flow/macro_clock.tcl
 	IN_DB=$(BUILD)/sag_top/final/final.odb SPEF=$(BUILD)/sag_top/final/final.spef SDC_FILE=constraints/sag_top.sdc \
