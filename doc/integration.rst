@@ -364,30 +364,35 @@ The 1.0 GHz bin is revision B0's function laid out anew at both levels
      - 1.000 ns
    * - power in the workload run, at TT, banks included
      - 138.6 mW
-     - 162.8 mW
+     - 162.5 mW
    * - supply current at 0.70 V
      - 198 mA
-     - 233 mA
+     - 232 mA
    * - static drop of the top, VDD and VSS
      - 1.23%, 1.36%
-     - 1.44%, 1.60% (over the 1.5% share, open)
+     - 0.93%, 1.03%
    * - static drop in a bank
      - 1.24%
      - 1.01%, 0.97%
    * - ``clk`` arrival at the top's registers, SS and FF (ps), from ``make clock-report-a0`` and ``-g1000``
      - 287.7 to 356.7, 167.9 to 213.3
-     - 269.2 to 337.1, 159.5 to 199.6
+     - 257.2 to 321.6, 149.9 to 187.3
 
 The outline, the notch, every pin with its layer and place, the pin orders
-held by the directory and mesh owners, the M8 feed points, the port
+held by the directory and mesh owners, the chip's M8 straps on their
+20 um pitch, the port
 budgets in picoseconds, the uncertainties, the resets, the credits and
 the register map are those of revision B0. The chip's clock tree must
 bring ``clk`` early by the grade's own tree path, as above. The power and
-drop figures are those of the release run (run record "Release 1.1"), on
-the specification's memory powers and a workload without cell delays, so
-they are estimates, and the grade's top is not signed off on its drop. The top's grid
-has a second set of M5 straps under the notch, east of x = 139 um, inside
-the outline. The grade's views are built into
+drop figures are those of the release run of 2339ad7 (run record
+"Release 1.1"), on the specification's memory powers and a workload
+without cell delays, so they are estimates. The top's grid has a second
+set of M5 straps under the notch, east of x = 139 um, inside the outline,
+and one more M7 strap at the middle of each bank column's supply pins (VDD
+at x = 41.056 um, VSS at x = 173.232 um). The chip's M8 straps feed these
+two straps where they cross them, as they feed every other M7 strap, so the
+grade has 20 more M8 to M7 feed points than B0 on the same M8 straps; the
+chip's via array at its M8 straps must cover them. The grade's views are built into
 ``build/handoff/g1000/`` by ``make g1000-handoff``, with the same checks
 as the other revisions.
 

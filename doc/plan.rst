@@ -291,10 +291,12 @@ and SLVT ones at the ends of the latest paths. SLVT stays far below its
 
 The sign-off power check, at TT, puts the leakage of a bank's cells at
 0.020 mW at 1.0 GHz against 0.005 mW at 850 MHz, 0.015 mW of it in SLVT
-cells, and that of the top's own cells at 0.016 mW against 0.017 mW. The
-memories' 0.516 mW per bank and 0.258 mW at the top are the same, so the
-grade's thresholds add about 3% to a bank's leakage (``flow/leakage.py``
-on the sign-off runs' power tables, run record "Release 1.1").
+cells, and that of the top's own cells at 0.012 mW against 0.016 mW in
+A0's top, whose repair took more SLVT cells (0.012 mW against the grade's
+0.007 mW). The memories' 0.516 mW per bank and 0.258 mW at the top are the
+same, so the grade's thresholds add about 3% to a bank's leakage
+(``flow/leakage.py`` on the sign-off runs' power tables of the release run
+of 2339ad7, run record "Release 1.1").
 
 Power and clock
 ~~~~~~~~~~~~~~~

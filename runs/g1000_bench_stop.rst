@@ -40,7 +40,8 @@ builds of the release run differs at this line alone:
 
 The bitwise OR evaluates the null check on both paths, which breaks the short
 circuit that the language gives ``||``. Which form the simulator emits depends
-on the absolute paths of the sources, and on nothing else seen here. The same
+on the absolute paths of the files that it reads and writes (the sources and,
+as below, the sign-off's own output folder), and on nothing else seen here. The same
 B0 tree was verilated at several paths (only the condition at line 268
 compared):
 
@@ -62,8 +63,18 @@ compared):
    * - a copy at the release clone's relative path under another root
      - ``||``
 
-So the stop is the simulator's, and it is repeatable for one path: the release
-clone's path stops the grade and not B0, the working checkout's would stop B0
+The paths of the sign-off's own files count too. In the release run of
+commit 2339ad7 (run record "Release 1.1"), at the same clone and build
+folders, B0's command line of that run was replayed for the grade's tree
+before the grade was signed off: with only the tree's folder changed and the
+output folder under ``/tmp``, the simulator kept ``||`` (three runs); with
+the output folder, the generated ``models.sv`` and the probe file moved to
+the grade's own sign-off folder as well, it emitted ``|``. Which of these
+three paths decides was not isolated, and the replay's files were removed
+before the sign-off reached the grade.
+
+So the stop is the simulator's, and it is repeatable for one set of paths:
+the release clone's paths stop the grade and not B0, the working checkout's would stop B0
 and not the grade. The runs and the DUT's behaviour are otherwise the same: in
 the project's simulator, run ``test=escalation`` of the grade's tree prints
 the same lines as B0's sign-off run (44 cycles of alternating NACKs, 29 of 29

@@ -164,7 +164,12 @@ the bank's own full sign-off run (SIGNOFF PASS, 34.8 mW) beside it:
      - 162.5 mW
 
 The same layout passed the sign-off's grid, routing, drc and lvs checks
-(``--only``). The drop under the notch stays at 0.96% with the band of M5
+(``--only``), and the flow's own final timing of it is setup +27.9 ps at SS
+and hold +15.8 ps at FF, with no route violation (run table row
+``g1000_ir straps``). The release run of commit 2339ad7 rebuilt this layout
+with the same final slacks, and its full sign-off of ``sag_top_g1000``
+passed the drop at 0.93% VDD and 1.03% VSS, with the same points and
+millivolts as above. The drop under the notch stays at 0.96% with the band of M5
 straps. The release run's figures are in the run record "Release 1.1".
 
 This fix follows the analysis's model: it draws each bank's current at one

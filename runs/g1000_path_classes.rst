@@ -135,3 +135,68 @@ own extraction.
 
 Not run: a timing of the 850 MHz B0 layouts at 1.0 ns, since the grade is
 laid out anew and its placement is what the classes were measured on.
+
+In the release run
+------------------
+
+``make g1000-classes`` was run after the release run of commit 2339ad7
+(run record "Release 1.1") on that run's build, whose grade top carries the
+extra M7 straps of the run record "IR drop of the 1.0 GHz grade" and was
+placed and routed anew with them. Worst slack of each class at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - placement
+     - final layout
+   * - top
+     - merge display
+     - +128.6
+     - +73.1
+   * - top
+     - retry pick loop
+     - +90.5
+     - +68.3
+   * - top
+     - error counters
+     - +115.0
+     - +50.7
+   * - top
+     - mesh inputs
+     - +110.5
+     - +28.0
+   * - top
+     - mesh outputs
+     - +141.0
+     - +83.2
+   * - top
+     - directory inputs
+     - +323.0
+     - +230.1
+   * - top
+     - directory outputs
+     - +160.2
+     - +117.9
+   * - top
+     - AHB inputs, outputs
+     - +1778.4, +1134.8
+     - +1740.9, +1079.1
+   * - bank
+     - tracker control
+     - +104.9
+     - +110.5
+   * - bank
+     - inputs
+     - +31.7
+     - +16.4
+   * - bank
+     - outputs
+     - +47.4
+     - +63.0
+
+At the top's final layout the mesh inputs are the tightest class, ``rsp_valid`` into a credit counter at +28.0 ps, which is
+the layout's worst setup slack (+27.9 ps in the flow's final report), and
+the bank's inputs from ``cpl_ack`` at +16.4 ps. The sign-off of this run
+reads +35.4 ps at the top and +20.3 ps at the bank on their own extraction.

@@ -1,6 +1,114 @@
 Release 1.1
 ===========
 
+Release 1.1 is commit 2339ad7.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran on a clean
+clone of commit 2339ad7 with an empty ``build/``, at eight layout threads,
+in the same clone and build folders as the first attempt below. It
+synthesized and laid out both levels of A0, made ECO 1 and B0 on the
+routed top, laid out both levels of the 1.0 GHz grade, ran the sign-off
+command on the six configurations one at a time, and then the project's
+checks on A0, B0 and the grade, and the grade's twelve bench runs in the
+project's simulator (``make g1000-bench``). The run took from 00:07 to
+02:20 with the sign-off at 14 threads, and the figures were written to
+``runs/signoff.csv``. The earlier builds were not kept, so no layout's
+checksum was compared with theirs; the A0, B0 and bank figures below are
+those of the first attempt to the last digit shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - cells
+   * - ``sag_bank``
+     - PASS (28 passed)
+     - +39.1
+     - +11.8
+     - 1.24%
+     - 17,279 placed
+   * - ``sag_top`` (A0)
+     - PASS (29 passed)
+     - +48.8
+     - +14.9
+     - 1.23% VDD, 1.36% VSS
+     - 19,908 placed, 63,765 all levels
+   * - ``sag_top_eco1``
+     - PASS (30 passed)
+     - +48.8
+     - +14.6
+     - 1.23% VDD, 1.36% VSS
+     - 108 added, 0 moved
+   * - ``sag_top_b0`` (B0)
+     - PASS (30 passed)
+     - +16.2
+     - +15.5
+     - 1.23% VDD, 1.36% VSS
+     - 15 added, 0 moved (123 over both ECOs)
+   * - ``sag_bank_g1000``
+     - PASS (28 passed)
+     - +20.3
+     - +11.9
+     - 1.01% VDD, 0.97% VSS
+     - 17,410 placed
+   * - ``sag_top_g1000``
+     - OPEN (28 passed, bench open)
+     - +35.4
+     - +15.5
+     - 0.93% VDD, 1.03% VSS
+     - 19,478 placed, 64,307 all levels
+
+``make signoff`` ended with an error, for the one verdict that is not
+PASS::
+
+    OPEN  bench        14 of 16 items passed, 864 s
+        fail run/test=escalation: %Error: build/eco/g1000/tree/tb/sag_ref_model.sv:268: Null pointer dereferenced; ... [open: tool: ...]
+        fail run/test=registers+ahb_reset: %Error: build/eco/g1000/tree/tb/sag_ref_model.sv:268: Null pointer dereferenced; ... [open: tool: ...]
+    PASS  power        4 of 4 items passed, 878 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    SIGNOFF OPEN sag_top_g1000 (not signed off): 28 passed; open: bench; not applicable: frozen, antenna, rebuilt, faults, record
+
+The grade's top is therefore not signed off, and open only on the two
+pending rows that name the sign-off's simulator (run record "Bench stops of
+the 1.0 GHz grade"): the stop repeated at the same line, and both rows
+matched. The project's simulator ran all twelve bench runs of the grade's
+tree in the same ``make signoff``, and each ended ``BENCH PASS``. The drop of
+the grade's top, open in the first attempt, passed at 0.93% (6.51 mV at
+``u_bank3``) and 1.03% (7.20 mV at ``u_bank2``) with the extra M7 straps at
+the banks' middles (run record "IR drop of the 1.0 GHz grade"), and the
+grade's top drew 162.5 mW in the workload run. Its layout is new with those
+straps: 19,478 cells placed against 20,272, setup +35.4 ps against +27.1 ps.
+
+The project's checks of the same run:
+
+- A0: reset X check (RTL and netlist, both levels), scan shift through 4 and 20 chains, SLVT share 0.5% (bank) and 1.4% (all levels), floorplan and scan targets of both levels, flat timing in func and shift at SS and FF (setup +39.1 ps, hold +11.8 ps), equivalence of both ECO layouts, hand-off views of A0 and B0, the B0 pin orders equal to A0's, and the clock report: all PASS.
+- B0: reset X check, scan shift through 20 chains (16,388 registers), SLVT share 1.5%, flat timing (setup +24.4 ps at SS, hold +11.8 ps at FF) and the clock report: all PASS.
+- 1.0 GHz grade: reset X check (RTL and netlist, both levels), scan shift through 4 and 20 chains, SLVT share 6.2% (bank) and 5.5% (all levels), floorplan and scan targets of both levels (bank 45.89% in the 850 MHz core), flat timing in func and shift at SS and FF (setup +35.8 ps, hold +11.9 ps), equivalence of both levels with B0's tree, hand-off views with the read-back (50 and 42 drivers without a load, no other unannotated one), both pin orders equal to A0's, the clock report, and the twelve bench runs in the project's simulator: all PASS.
+
+Mutants: each bank catches 29 of 30 and 19 of 20 in control logic, each
+top 30 of 30 and 19 of 20. Coverage is 100% of lines and branches at every
+configuration. The workload gives 1000 RSP flits, 1000 DAT beats and 500
+lines per 1000 cycles and an uncontended latency of 8 cycles in every
+configuration.
+
+Clock trees of the grade's top from this run's clock report (SS, then FF):
+``clk`` 257.2 to 321.6 ps (skew 64.3 ps) and 149.9 to 187.3 ps (37.4 ps);
+``hclk`` 133.2 to 164.1 ps (30.9 ps) and 73.8 to 94.8 ps (21.1 ps). The
+bank's and A0's and B0's are those of the first attempt.
+
+Not run in this release: the protocol models (``make model``, outside
+``make signoff``), crosstalk analysis, and any timing with SRAM views other
+than the kit's typical ones. The path classes of the grade
+(``make g1000-classes``, outside ``make signoff``) were run on this run's
+build after it ended (run record "Path classes of the 1.0 GHz grade").
+
+First attempt, commit 40aeb27
+-----------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran on a clean
 clone of commit 40aeb27 with an empty ``build/``, at eight layout threads.
 It synthesized and laid out both levels of A0, made ECO 1 and B0 on the

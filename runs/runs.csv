@@ -63,9 +63,16 @@ g1000_layout 6,sag_top,route,,,,0,6021,,
 g1000_layout 8,sag_top,fix,,,,0,2,,
 g1000_layout 10,sag_top,final,39.6,0,16.2,0,0,,
 g1000_layout 11,sag_top,final,24.0,0,16.4,0,0,,
-release_1_1 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
-release_1_1 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
-release_1_1 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
-release_1_1 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
-release_1_1 bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
-release_1_1 top g1000,sag_top_g1000,signoff,27.1,0,15.7,0,0,,20272
+release_1_1 40aeb27 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+release_1_1 40aeb27 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
+release_1_1 40aeb27 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
+release_1_1 40aeb27 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
+release_1_1 40aeb27 bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
+release_1_1 40aeb27 top g1000,sag_top_g1000,signoff,27.1,0,15.7,0,0,,20272
+g1000_ir straps,sag_top,final,27.9,0,15.8,0,0,,
+release_1_1 2339ad7 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+release_1_1 2339ad7 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
+release_1_1 2339ad7 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
+release_1_1 2339ad7 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
+release_1_1 2339ad7 bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
+release_1_1 2339ad7 top g1000,sag_top_g1000,signoff,35.4,0,15.5,0,0,,19478

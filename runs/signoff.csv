@@ -118,16 +118,16 @@ sag_top_g1000,bench_trackers_in_flight,119
 sag_top_g1000,bench_trackers_peak,128
 sag_top_g1000,bench_window_end_ns,6536
 sag_top_g1000,bench_window_start_ns,1832
-sag_top_g1000,cell_area_um2,2730.99
+sag_top_g1000,cell_area_um2,2657.55
 sag_top_g1000,core_area_um2,57499.3
 sag_top_g1000,die_area_um2,58547.7
 sag_top_g1000,excepted_endpoints,856
 sag_top_g1000,exceptions,12
-sag_top_g1000,hold_slack_ns,0.015655
+sag_top_g1000,hold_slack_ns,0.015508
 sag_top_g1000,max_delays_ns,5
 sag_top_g1000,period_ns,1
-sag_top_g1000,power_mw,162.783
-sag_top_g1000,setup_slack_ns,0.027086
+sag_top_g1000,power_mw,162.536
+sag_top_g1000,setup_slack_ns,0.035391
 sag_top_g1000,synth_cells,12387
 sag_top_g1000,timed_endpoints,17694
-sag_top_g1000,wire_length_um,413942
+sag_top_g1000,wire_length_um,419282
