@@ -95,3 +95,8 @@ generated code, and no other path than those above was tried. A checkout at
 another path may stop a different level's bench in the same way (CI builds
 B0's bench at its own path); such a stop is this one if its generated
 condition at line 268 is a bitwise OR.
+
+The landing checks (``.ci/run``) ran once on a clean clone of commit ab6f93b
+at another folder, with an empty ``build/`` and an empty home: 13 steps
+passed and none failed, and B0's sign-off bench there kept ``||`` at line
+268. That is one folder, not a bound on others.
