@@ -41,7 +41,8 @@ builds of the release run differs at this line alone:
 The bitwise OR evaluates the null check on both paths, which breaks the short
 circuit that the language gives ``||``. Which form the simulator emits depends
 on the absolute paths of the files that it reads and writes (the sources and,
-as below, the sign-off's own output folder), and on nothing else seen here. The same
+as below, the sign-off's own output folder), and, as the later retry
+below showed, on the environment of the process too. The same
 B0 tree was verilated at several paths (only the condition at line 268
 compared):
 
@@ -100,3 +101,62 @@ The landing checks (``.ci/run``) ran once on a clean clone of commit ab6f93b
 at another folder, with an empty ``build/`` and an empty home: 13 steps
 passed and none failed, and B0's sign-off bench there kept ``||`` at line
 268. That is one folder, not a bound on others.
+
+Retry in signoff 1.6d
+---------------------
+
+The two 'tool:' rows were tried again at the release clone of commit
+2339ad7, in its release build folder, with the same simulator (Verilator
+5.046):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - condition at line 268
+     - result
+   * - ``signoff run signoff/sag_top_g1000.toml --only bench`` from a shell,
+       with an output folder of its own
+     - ``||``
+     - bench PASS, 16 of 16 items, and a note that nothing fails under
+       either pending row
+   * - the same at the release run's own output folder
+       (``build/signoff/sag_top_g1000``)
+     - ``||``
+     - the same
+   * - B0's build command of the release run, replayed from a shell at
+       the same folders (three runs, and five more with the environment
+       changed)
+     - ``|`` each time
+     - the bench built from it stops ``test=escalation`` at line 268 with
+       "Null pointer dereferenced"; in the release run that same command
+       emitted ``||`` and B0 passed
+   * - B0's and the grade's build commands of the release run, replayed
+       with the environment that ``make signoff`` gives the sign-off (read
+       from a sub-make at the same level with the same command-line
+       variables), started as the sign-off starts its tools
+     - B0 ``||``, the grade ``|``
+     - as in the release run
+   * - the same two commands with only the output folder moved
+     - ``||`` for both
+     -
+
+The command line, the sources and the generated ``models.sv`` were equal
+in each pair compared. So the form at line 268 follows the process's
+environment as well as the paths: the fault is not mended, a ``make
+signoff`` at the release folders still stops the grade's two runs, and
+from a plain shell the grade passes while B0's bench stops instead. The
+two rows stay in ``signoff/pending``, since a release run stops under
+them; a ``signoff run`` started outside ``make signoff`` finds nothing
+under them, as above, and a run at other folders or with another
+environment may do the same or stop another level's bench. A public
+Verilator pull request, "Fix logical expressions with class objects",
+describes the same kind of fault: a logical operation whose operands hold
+member selects converted to a bitwise one, which may then dereference a
+null handle. Whether 5.046 holds a change for it was not checked.
+
+Each replay read the release run's own ``build.log.cmd`` and wrote into a
+scratch folder or, where the output folder was the variable, into the
+release run's folders after they had been set aside; they were put back
+afterwards, so the release run's reports are as that run left them. The
+replays are not scripts of the project.
