@@ -155,6 +155,11 @@ describes the same kind of fault: a logical operation whose operands hold
 member selects converted to a bitwise one, which may then dereference a
 null handle. Whether 5.046 holds a change for it was not checked.
 
+A whole ``make signoff`` on a clean clone of commit e337c70, at the same
+folders, then stopped the grade's two runs again with the bitwise OR, and
+both rows matched, while B0's bench kept ``||`` and passed (run record
+"Release 1.1", section "Repeat at commit e337c70").
+
 Each replay read the release run's own ``build.log.cmd`` and wrote into a
 scratch folder or, where the output folder was the variable, into the
 release run's folders after they had been set aside; they were put back

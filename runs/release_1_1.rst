@@ -106,6 +106,36 @@ than the kit's typical ones. The path classes of the grade
 (``make g1000-classes``, outside ``make signoff``) were run on this run's
 build after it ended (run record "Path classes of the 1.0 GHz grade").
 
+Repeat at commit e337c70
+------------------------
+
+The same ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran
+again on a clean clone of commit e337c70, at the same clone and build
+folders, from 04:50 to 06:57, after the retry of the grade's two 'tool:'
+rows (run record "Bench stops of the 1.0 GHz grade", section "Retry in
+signoff 1.6d"). Since commit 2339ad7 only documents and run records, the
+picture's make rule and the wording of the two pending reasons had
+changed. The build of
+the release run was kept aside and compared with this one:
+
+- The final DEF and GDS of both levels of A0, of both ECO layouts and of
+  both levels of the grade, and the routed netlists of the three tops,
+  were equal byte for byte; so were all 72 hand-off files of A0, B0 and
+  the grade.
+- The six verdicts were the same (five PASS, ``sag_top_g1000`` OPEN with
+  28 passed), and every figure of the six reports was equal except the
+  RTL simulation's wall time.
+- The grade's bench stopped in the same two runs at line 268, where the
+  simulator had again emitted the bitwise OR, and both rows matched; B0's
+  bench kept ``||`` and passed, as the replay with ``make signoff``'s
+  environment had foretold. The project's checks and the grade's twelve
+  bench runs in the project's simulator passed, and the log of the run
+  differed from the release run's only in run times and in two line
+  numbers of the make file.
+
+So release 1.1 stays commit 2339ad7, and its figures above stand for
+commit e337c70 as well.
+
 First attempt, commit 40aeb27
 -----------------------------
 
