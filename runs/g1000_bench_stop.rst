@@ -100,7 +100,11 @@ condition at line 268 is a bitwise OR.
 The landing checks (``.ci/run``) ran once on a clean clone of commit ab6f93b
 at another folder, with an empty ``build/`` and an empty home: 13 steps
 passed and none failed, and B0's sign-off bench there kept ``||`` at line
-268. That is one folder, not a bound on others.
+268. They ran again on a clean clone of commit bc5f14b at another folder,
+with an empty ``build/``, an empty home and an environment of five
+variables: 13 steps passed and none failed, and the sign-off benches of
+A0's bank, A0's top and B0 all kept ``||``. Those are two folders and
+environments, not a bound on others.
 
 Retry in signoff 1.6d
 ---------------------
