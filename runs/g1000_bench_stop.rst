@@ -169,3 +169,62 @@ scratch folder or, where the output folder was the variable, into the
 release run's folders after they had been set aside; they were put back
 afterwards, so the release run's reports are as that run left them. The
 replays are not scripts of the project.
+
+Retry and allocator probe
+-------------------------
+
+The rows were tried again later, with the same simulator
+(Verilator 5.046) and sign-off (1.6d), on the build folders of the repeat
+at commit e337c70. The grade's build command of that run was replayed as
+in the previous section: the release clone as working folder, the release
+run's own output folder (its files set aside and put back afterwards), and
+the environment that ``make signoff`` gives the sign-off. Each replay takes
+about 6 s; only the condition at line 268 was compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - replay
+     - the grade's command
+     - B0's command
+   * - as ``make signoff`` starts it
+     - ``|``
+     - ``||``
+   * - the same under Valgrind's memcheck (3.24), children traced
+     - ``||``
+     - not run
+   * - the same with jemalloc preloaded in place of the C library's
+       allocator
+     - ``||``
+     - ``||``
+   * - the same with the C library's per-thread cache off
+       (``GLIBC_TUNABLES=glibc.malloc.tcache_count=0``)
+     - ``||``
+     - ``||``
+   * - the same with every block of 4 KB or more mapped on its own
+       (``glibc.malloc.mmap_threshold=4096``)
+     - ``||``
+     - ``||``
+
+So the fault is not mended: the grade's two runs would stop again in a
+``make signoff`` at the release folders, and the rows stay. A whole
+``make signoff`` was not repeated in this session, since its bench build
+step, replayed with the same command line, folders and environment, gave
+the same bitwise OR.
+
+Memcheck found no error in any of the four processes of the replay (no
+invalid read and no use of an uninitialised value), while a change of the
+allocator alone changed the form. That is what a cache keyed by the
+addresses of deleted tree nodes would do: the form would then follow where
+the allocator puts new nodes, which the lengths of the paths and of the
+environment move. The public Verilator pull request "Fix logical
+expressions with class objects - caching in v3Const" added such a memo to
+the check that keeps member selects out of the logical-to-bitwise
+conversion, and its review warns that an entry must be erased wherever a
+node is deleted. The source of 5.046 was not read, so this cause is
+likely and not proven.
+
+The allocator settings above are not used by the project: they move the
+simulator's heap and mend nothing, so another tree or folder could still
+meet the fault under them. The replays and their logs are not scripts of
+the project.
