@@ -228,3 +228,18 @@ The allocator settings above are not used by the project: they move the
 simulator's heap and mend nothing, so another tree or folder could still
 meet the fault under them. The replays and their logs are not scripts of
 the project.
+
+Retry with the sign-off on newly written tools
+----------------------------------------------
+
+After the machine's tools were written anew (files dated that day), with
+the same versions (the simulator's executable has MD5
+``e92f20c0dc0fc868fd8c38740a5f07cf``; no earlier checksum was kept to
+compare it with), the replay above gave the same forms: ``|`` for the
+grade's command at the release run's output folder, and ``||`` for B0's
+command and for the grade's command with a scratch output folder. A whole
+``make signoff`` on a clean clone of commit 82d154e then stopped the
+grade's two runs again, with both rows matching, and passed B0's bench
+(run record "Release 1.1", section "Repeat at commit 82d154e"). The rows
+stay.
+

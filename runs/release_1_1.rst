@@ -136,6 +136,36 @@ the release run was kept aside and compared with this one:
 So release 1.1 stays commit 2339ad7, and its figures above stand for
 commit e337c70 as well.
 
+Repeat at commit 82d154e
+------------------------
+
+The same ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran
+once more on a clean clone of commit 82d154e, at the same clone and build
+folders, from 10:14 to 12:29 on 2026-12-25, after the machine's tools had
+been written anew (their files are dated that day; the versions are the
+same, sign-off 1.6d and Verilator 5.046), to try the grade's two 'tool:' rows again with the sign-off
+itself. Since commit e337c70 only run records, the README and the wording
+of the first pending reason had changed. Its build was compared with the
+release run's, which was kept aside:
+
+- The final DEF, GDS and netlists of both levels of A0, of both ECO
+  layouts and of both levels of the grade, their checksum files, and the
+  hand-off views of A0, B0 and the grade (125 files in all, logs left
+  out) were equal byte for byte.
+- The six verdicts were the same (five PASS, ``sag_top_g1000`` OPEN with
+  28 passed), and every figure and every item line of the six reports was
+  equal once run times were left out (the lines are sorted before the
+  comparison, since the report's order of notes varies).
+- The grade's bench stopped in the same two runs at line 268 of the
+  reference model: the simulator's C++ for the grade's bench holds the
+  bitwise OR and B0's the short circuit, and both rows matched. The
+  project's checks and the grade's twelve bench runs in the project's
+  simulator passed, and ``make signoff`` ended with status 2 on the
+  grade's open verdict, as in the release run.
+
+So release 1.1 stays commit 2339ad7, and its figures above stand for
+commit 82d154e as well.
+
 First attempt, commit 40aeb27
 -----------------------------
 
