@@ -243,3 +243,17 @@ grade's two runs again, with both rows matching, and passed B0's bench
 (run record "Release 1.1", section "Repeat at commit 82d154e"). The rows
 stay.
 
+
+Retry at commit 259d2ff
+-----------------------
+
+With the machine's tools unchanged since the retry above (sign-off 1.6d,
+Verilator 5.046, the simulator's executable with the same MD5 and the same
+file dates), the bench build step was replayed once more with the release
+run's command lines, folders and environment (the clone of commit 82d154e
+and its build folder of that retry, each output folder set aside and put
+back after the replay). The forms were the same: ``|`` for the grade's
+command at the release run's output folder, ``||`` for B0's command, and
+``||`` for the grade's command with a scratch output folder. A whole
+``make signoff`` was not repeated, since nothing that it runs had changed
+and its bench build step gave the same bitwise OR. The rows stay.
