@@ -257,3 +257,14 @@ command at the release run's output folder, ``||`` for B0's command, and
 ``||`` for the grade's command with a scratch output folder. A whole
 ``make signoff`` was not repeated, since nothing that it runs had changed
 and its bench build step gave the same bitwise OR. The rows stay.
+
+
+Retry at commit 774ee22
+-----------------------
+
+With the tools still unchanged (the same versions, MD5 and file dates),
+the rows were tried with a whole ``make signoff`` on a clean clone of
+commit 774ee22 (run record "Release 1.1", section "Repeat at commit
+774ee22"). The grade's two runs stopped again at line 268, the
+simulator's C++ for the grade's bench held the bitwise OR and B0's the
+short circuit, and both rows matched. The rows stay.
