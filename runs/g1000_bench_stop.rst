@@ -289,3 +289,13 @@ clone of commit 6ed0b7b (run record "Release 1.1", section "Repeat at
 commit 6ed0b7b"). The grade's two runs stopped again at line 268, the
 simulator's C++ for the grade's bench held the bitwise OR and B0's the
 short circuit, and both rows matched. The rows stay.
+
+Retry at commit 2bfbd10
+-----------------------
+
+With the tools still unchanged (the same versions, MD5 and file dates),
+the rows were tried once more with a whole ``make signoff`` on a clean
+clone of commit 2bfbd10 (run record "Release 1.1", section "Repeat at
+commit 2bfbd10"). The grade's two runs stopped again at line 268, the
+simulator's C++ for the grade's bench held the bitwise OR and B0's the
+short circuit, and both rows matched. The rows stay.

@@ -253,6 +253,35 @@ compared with the release run's, which was kept aside:
 So release 1.1 stays commit 2339ad7, and its figures above stand for
 commit 6ed0b7b as well.
 
+Repeat at commit 2bfbd10
+------------------------
+
+The same ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran
+again on a clean clone of commit 2bfbd10, at the same clone and build
+folders, from 00:29 to 02:26 on 2026-12-26, to try the grade's two
+'tool:' rows once more with the sign-off itself. The machine's tools were
+unchanged since the repeat above (sign-off 1.6d, Verilator 5.046, the
+simulator's executable with the same MD5 and file dates). Since commit
+6ed0b7b only run records and the README had changed. Its build was
+compared with the release run's, which was kept aside:
+
+- The 137 final DEF, GDS, netlist, SPEF, LEF, Liberty and SDC files of
+  A0, of both ECO layouts, of both levels of the grade and of their
+  hand-off views were equal byte for byte.
+- The six verdicts were the same (five PASS, ``sag_top_g1000`` OPEN with
+  28 passed), and every item line of the six reports, sorted and with run
+  times left out, was equal, except the wording of the first pending
+  reason in the grade's report, as in the repeats above.
+- The grade's bench stopped in the same two runs at line 268 of the
+  reference model, and both rows matched. The simulator's C++ for the
+  grade's bench holds the bitwise OR, and that of B0, A0 and ECO 1 the
+  short circuit. The project's checks and the grade's twelve bench runs
+  in the project's simulator passed, and ``make signoff`` ended with
+  status 2 on the grade's open verdict.
+
+So release 1.1 stays commit 2339ad7, and its figures above stand for
+commit 2bfbd10 as well.
+
 First attempt, commit 40aeb27
 -----------------------------
 

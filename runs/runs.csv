@@ -106,3 +106,9 @@ release_1_1 6ed0b7b eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
 release_1_1 6ed0b7b b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
 release_1_1 6ed0b7b bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
 release_1_1 6ed0b7b top g1000,sag_top_g1000,signoff,35.4,0,15.5,0,0,,19478
+release_1_1 2bfbd10 bank,sag_bank,signoff,39.1,0,11.8,0,0,,17279
+release_1_1 2bfbd10 top,sag_top,signoff,48.8,0,14.9,0,0,,19908
+release_1_1 2bfbd10 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
+release_1_1 2bfbd10 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
+release_1_1 2bfbd10 bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
+release_1_1 2bfbd10 top g1000,sag_top_g1000,signoff,35.4,0,15.5,0,0,,19478
