@@ -109,6 +109,10 @@ selection between two bank registers by a registered select.
      - in
      - 1, 5
      - the queue picked this tracker
+   * - ``pick_reading``
+     - in
+     - 1
+     - the top has not yet read the header of the picked tracker
    * - ``reply_valid``, ``reply_kind``, ``reply_tracker``, ``reply_mask``, ``reply_nack_count``
      - out
      - 1, 2, 5, 128, 8
@@ -177,7 +181,12 @@ cleared in the read cycle and set again by a NACK in that cycle or later.
 
 The top writes the normal tracker's header to the reserved tracker's word
 of the header store after a ``REPLY_MOVE``, and reissues the copied bits
-with the reserved ID.
+with the reserved ID. The header store's port serves allocation writes
+first, then that copy, then the reissue's read, so the read of a picked
+tracker's header can wait through a run of allocations. The bank therefore
+starts no moved completion while ``pick_reading`` is high. A moved
+completion frees the normal tracker to the directory, and a new allocation
+of that tracker would otherwise overwrite the header before it is read.
 
 A header store word holds header bits 31:0, the tag and the count in the
 low 128x64 macro and header bits 60:32 in the high one, so every reissue
@@ -205,17 +214,31 @@ macro's read output keeps its value across writes.
 Completion display
 ~~~~~~~~~~~~~~~~~~
 
-A bank has two holding sets, normal and priority, each with room for both
-beats of one completion. Priority completions are the done completions of
+A bank has two holding sets, normal and priority, each with a front and
+a back entry of one beat. Priority completions are the done completions of
 reserved trackers and all moved completions, so a normal completion that
-the merge holds back can never block them. The bank shows one beat on its
-``cpl_*`` outputs (priority first) and may change the shown beat at any
-clock edge. The merge takes at most one beat from a bank in two cycles: a
-beat taken in cycle t is acknowledged by ``cpl_ack`` in cycle t+1, and the
-merge takes nothing from that bank in t+1. The bank remembers what it
-showed in the previous cycle to apply the acknowledgement. A moved
-completion is queued before the reserved tracker's done completion can be,
-and both are priority completions, so the order between them holds.
+the merge holds back can never block them. The priority set holds one
+completion at a time. The normal set is a queue of two beats, each with
+its own header, so beat 0 of the next completion can be read from the line
+buffer while beat 1 of the last one is still on display. A normal
+completion starts only when its beat 0 will find a free entry and every
+beat queued ahead of it is a beat 1, and its beat 1 is read once an entry
+is free. Beats 1 leave without a credit, so a beat 1 that waits for an
+entry, and holds up every other start of the bank meanwhile, never waits
+behind a beat that needs a credit. A bank with finished two-beat requests
+can thus show a new beat in every second cycle.
+
+The bank shows one beat on its ``cpl_*`` outputs and may change the shown
+beat at any clock edge. It shows the priority set whenever that set holds
+a beat, except while the front of the normal set holds beat 1. That beat's
+beat 0 has spent a completion credit, which the directory may keep until
+the whole completion has arrived, so beat 1 never waits behind a beat that
+needs a credit. The merge takes at most one beat from a bank in two
+cycles: a beat taken in cycle t is acknowledged by ``cpl_ack`` in cycle
+t+1, and the merge takes nothing from that bank in t+1. The bank remembers
+what it showed in the previous cycle to apply the acknowledgement. A moved
+completion is queued before the reserved tracker's done completion can
+be, and both are priority completions, so the order between them holds.
 
 Merge
 ~~~~~
@@ -285,9 +308,10 @@ priority beat, or any beat with two or more credits left::
 
 The A0 credit check (credits above zero before beat 0) and the class
 order stay as they are, so with one credit left only beat 0 of a priority
-completion and beat 1 of any completion are taken. A bank shows its priority holding set whenever that set
-holds a beat, and starts a priority completion while its normal set is
-busy, so a normal completion held back on a display never hides a
+completion and beat 1 of any completion are taken. A bank shows its
+priority holding set whenever that set holds a beat and the normal set
+shows no beat 1, and starts a priority completion while its normal set is
+full, so a normal completion held back on a display never hides a
 reserved tracker's completion in the same bank.
 
 No flop is added for this ECO, against an estimate of three. The credit

@@ -33,6 +33,7 @@ module sag_bank
 
   input  logic                        pick_valid,
   input  logic [LOCAL_W-1:0]          pick_tracker,
+  input  logic                        pick_reading,
   output logic                        reply_valid,
   output logic [1:0]                  reply_kind,
   output logic [LOCAL_W-1:0]          reply_tracker,
@@ -225,6 +226,7 @@ module sag_bank
     .retry_ready        (retry_ready),
     .pick_valid         (pick_valid),
     .pick_tracker       (pick_tracker),
+    .pick_reading       (pick_reading),
     .reply_valid        (reply_valid),
     .reply_kind         (reply_kind),
     .reply_tracker      (reply_tracker),

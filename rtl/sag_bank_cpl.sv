@@ -14,6 +14,7 @@ module sag_bank_cpl
 
   input  logic                                        pick_valid,
   input  logic [LOCAL_W-1:0]                          pick_tracker,
+  input  logic                                        pick_reading,
   output logic                                        reply_valid,
   output logic [1:0]                                  reply_kind,
   output logic [LOCAL_W-1:0]                          reply_tracker,
@@ -134,11 +135,15 @@ module sag_bank_cpl
   logic [LOCAL_W-1:0]   pick_tracker_q;
   logic [NACKCNT_W-1:0] threshold;
 
+  logic                 reading;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
+      reading      <= 1'b0;
     end else begin
       pick_valid_q <= pick_valid;
+      reading      <= pick_reading;
     end
   end
 
@@ -309,13 +314,16 @@ module sag_bank_cpl
   logic               start_q;
   logic               start_priority_q;
   logic [LOCAL_W-1:0] start_index_q;
-  logic [1:0]         set_busy;
+  logic [1:0]         room;
+  logic               normal_beat0;
+  logic               priority_busy;
   logic               beat1_pending;
   logic               beat1_want;
   logic               beat1_read;
 
+  // a moved completion waits while the top reads a header of this bank
   assign normal_request   = cpl_pending & ~moved & ~RESERVED_MASK;
-  assign priority_request = cpl_pending & ((RESERVED_MASK & ~waiting) | (moved & ~moving));
+  assign priority_request = cpl_pending & ((RESERVED_MASK & ~waiting) | (moved & ~moving & {T{!reading}}));
 
   sag_round_robin #(.WIDTH(T)) u_normal_pick (
     .clk     (clk),
@@ -337,9 +345,12 @@ module sag_bank_cpl
     .index   (priority_index)
   );
 
+  // The normal set queues the beats of two completions, the priority set holds one completion at a time. A normal
+  // completion starts only behind beats 1, which leave without a credit, so its own beat 1 never waits for room
+  // behind a beat 0 that waits for a credit while it holds up every other start.
   assign start_ok    = read_free && !beat1_pending && !start_q;
-  assign priority_go = start_ok && priority_any && !set_busy[1];
-  assign normal_go   = start_ok && normal_any && !set_busy[0] && !priority_go;
+  assign priority_go = start_ok && priority_any && !priority_busy;
+  assign normal_go   = start_ok && normal_any && room[0] && !normal_beat0 && !priority_go;
   assign start       = priority_go || normal_go;
 
   assign cpl_load         = start;
@@ -372,9 +383,9 @@ module sag_bank_cpl
   assign header_nack_count = nack_count[start_index_q];
   assign header_status     = header_moved ? CPL_MOVED : (header_data ? CPL_DONE_DATA : CPL_DONE);
 
-  // beat 1 read, as soon as the port allows
+  // beat 1 read, as soon as the port and its set allow
   assign beat1_want = (start_q && header_data) || beat1_pending;
-  assign beat1_read = beat1_want && read_free;
+  assign beat1_read = beat1_want && read_free && room[start_priority_q];
 
   assign cpl_read = start || beat1_read;
   assign cpl_row  = beat1_read ? {start_index_q, 1'b1} : {cpl_load_tracker, 1'b0};
@@ -382,6 +393,7 @@ module sag_bank_cpl
   logic read_valid_q;
   logic read_priority_q;
   logic read_beat_q;
+  logic read_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,7 +402,7 @@ module sag_bank_cpl
       read_valid_q  <= 1'b0;
     end else begin
       start_q       <= start;
-      beat1_pending <= beat1_want && !read_free;
+      beat1_pending <= beat1_want && !beat1_read;
       read_valid_q  <= cpl_read;
     end
   end
@@ -400,16 +412,21 @@ module sag_bank_cpl
     read_beat_q     <= beat1_read;
   end
 
-  // holding sets: 0 normal, 1 priority
+  assign read_last = read_beat_q || !header_data;
+
+  // holding sets: 0 normal, 1 priority, each a front and a back entry
   logic                                   shown_valid;
   logic                                   shown_priority;
   logic                                   select;
+  logic                                   select_next;
   logic [SELECT_COPIES-1:0]               data_select;
   logic [1:0]                             front_valid;
   logic [1:0]                             front_valid_next;
   logic [1:0]                             front_beat;
+  logic [1:0]                             front_beat_next;
   logic [1:0]                             front_last;
   logic [1:0]                             back_valid;
+  logic [1:0]                             back_beat;
   logic [1:0]                             release_set;
   logic [1:0][LINE_BEAT_W-1:0]            front_data;
   logic [1:0][LOCAL_W-1:0]                header_tracker_q;
@@ -419,10 +436,12 @@ module sag_bank_cpl
 
   for (genvar s = 0; s < 2; s++) begin : g_set
     logic                   consume;
-    logic                   capture0;
-    logic                   capture1;
+    logic                   capture;
+    logic                   front_open;
+    logic                   to_front;
+    logic                   to_back;
     logic                   promote;
-    logic                   load_header;
+    logic                   back_last;
     logic                   header_clk;
     logic                   front_clk;
     logic                   back_clk;
@@ -432,6 +451,11 @@ module sag_bank_cpl
     logic [TAG_W-1:0]       header_tag_r;
     logic [1:0]             header_status_r;
     logic [NACKCNT_W-1:0]   header_nack_count_r;
+    logic [LOCAL_W-1:0]     next_tracker;
+    logic [TAG_W-1:0]       next_tag;
+    logic [1:0]             next_status;
+    logic [NACKCNT_W-1:0]   next_nack_count;
+    logic                   header_load;
 
     assign front_data[s]          = front_data_q;
     assign header_tracker_q[s]    = header_tracker_r;
@@ -441,38 +465,80 @@ module sag_bank_cpl
 
     assign consume        = cpl_ack && shown_valid && shown_priority == 1'(s);
     assign release_set[s] = consume && front_last[s];
-    assign capture0       = read_valid_q && !read_beat_q && read_priority_q == 1'(s);
-    assign capture1       = read_valid_q && read_beat_q && read_priority_q == 1'(s);
-    assign promote        = back_valid[s] && (!front_valid[s] || consume);
-    assign load_header    = start_q && start_priority_q == 1'(s);
+    assign capture        = read_valid_q && read_priority_q == 1'(s);
+    assign front_open     = !front_valid[s] || consume;
+    assign promote        = back_valid[s] && front_open;
+    assign to_front       = capture && front_open && !back_valid[s];
+    assign to_back        = capture && !to_front;
 
-    assign front_valid_next[s] = capture0 || promote || (front_valid[s] && !consume);
+    // a read issued now is captured in the next cycle, into an entry that the count keeps free
+    assign room[s] = !(front_valid[s] && back_valid[s]) && !((front_valid[s] || back_valid[s]) && capture);
+
+    assign front_valid_next[s] = to_front || promote || (front_valid[s] && !consume);
+    assign front_beat_next[s]  = to_front ? read_beat_q : (promote ? back_beat[s] : front_beat[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        set_busy[s]    <= 1'b0;
         front_valid[s] <= 1'b0;
         front_beat[s]  <= 1'b0;
         front_last[s]  <= 1'b0;
         back_valid[s]  <= 1'b0;
+        back_beat[s]   <= 1'b0;
+        back_last      <= 1'b0;
       end else begin
-        set_busy[s]    <= (start && priority_go == 1'(s)) || (set_busy[s] && !release_set[s]);
         front_valid[s] <= front_valid_next[s];
-        back_valid[s]  <= capture1 || (back_valid[s] && !promote);
-        if (capture0) begin
-          front_beat[s] <= 1'b0;
-          front_last[s] <= !header_data;
+        front_beat[s]  <= front_beat_next[s];
+        back_valid[s]  <= to_back || (back_valid[s] && !promote);
+        if (to_front) begin
+          front_last[s] <= read_last;
         end else if (promote) begin
-          front_beat[s] <= 1'b1;
-          front_last[s] <= 1'b1;
+          front_last[s] <= back_last;
+        end
+        if (to_back) begin
+          back_beat[s] <= read_beat_q;
+          back_last    <= read_last;
         end
       end
     end
 
-    // header
+    // header of each entry
+    if (s == 0) begin : g_queue
+      logic                 back_header_clk;
+      logic [LOCAL_W-1:0]   back_tracker;
+      logic [TAG_W-1:0]     back_tag;
+      logic [1:0]           back_status;
+      logic [NACKCNT_W-1:0] back_nack_count;
+
+      sag_icg u_back_header_icg (
+        .clk         (clk),
+        .enable      (to_back),
+        .test_enable (scan_en),
+        .gated_clk   (back_header_clk)
+      );
+
+      always_ff @(posedge back_header_clk) begin
+        back_tracker    <= start_index_q;
+        back_tag        <= header_tag;
+        back_status     <= header_status;
+        back_nack_count <= header_nack_count;
+      end
+
+      assign header_load     = to_front || promote;
+      assign next_tracker    = to_front ? start_index_q : back_tracker;
+      assign next_tag        = to_front ? header_tag : back_tag;
+      assign next_status     = to_front ? header_status : back_status;
+      assign next_nack_count = to_front ? header_nack_count : back_nack_count;
+    end else begin : g_single
+      assign header_load     = capture && !read_beat_q;
+      assign next_tracker    = start_index_q;
+      assign next_tag        = header_tag;
+      assign next_status     = header_status;
+      assign next_nack_count = header_nack_count;
+    end
+
     sag_icg u_header_icg (
       .clk         (clk),
-      .enable      (load_header || !rst_n),
+      .enable      (header_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
@@ -484,28 +550,28 @@ module sag_bank_cpl
         header_status_r     <= CPL_DONE;
         header_nack_count_r <= '0;
       end else begin
-        header_tracker_r    <= start_index_q;
-        header_tag_r        <= header_tag;
-        header_status_r     <= header_status;
-        header_nack_count_r <= header_nack_count;
+        header_tracker_r    <= next_tracker;
+        header_tag_r        <= next_tag;
+        header_status_r     <= next_status;
+        header_nack_count_r <= next_nack_count;
       end
     end
 
     // beats
     sag_icg u_front_icg (
       .clk         (clk),
-      .enable      (capture0 || promote),
+      .enable      (to_front || promote),
       .test_enable (scan_en),
       .gated_clk   (front_clk)
     );
 
     always_ff @(posedge front_clk) begin
-      front_data_q <= capture0 ? line_rdata : back_data_q;
+      front_data_q <= to_front ? line_rdata : back_data_q;
     end
 
     sag_icg u_back_icg (
       .clk         (clk),
-      .enable      (capture1),
+      .enable      (to_back),
       .test_enable (scan_en),
       .gated_clk   (back_clk)
     );
@@ -515,7 +581,21 @@ module sag_bank_cpl
     end
   end
 
+  assign normal_beat0 = (front_valid[0] && !front_beat[0]) || (back_valid[0] && !back_beat[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_busy <= 1'b0;
+    end else begin
+      priority_busy <= priority_go || (priority_busy && !release_set[1]);
+    end
+  end
+
   // display, priority set first
+  // Beat 1 of a normal completion stays on display, because its beat 0 has taken a credit that the directory
+  // may hold until the whole completion has arrived.
+  assign select_next = front_valid_next[1] && !(front_valid_next[0] && front_beat_next[0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select         <= 1'b0;
@@ -523,8 +603,8 @@ module sag_bank_cpl
       shown_valid    <= 1'b0;
       shown_priority <= 1'b0;
     end else begin
-      select         <= front_valid_next[1];
-      data_select    <= {SELECT_COPIES{front_valid_next[1]}};
+      select         <= select_next;
+      data_select    <= {SELECT_COPIES{select_next}};
       shown_valid    <= cpl_valid;
       shown_priority <= select;
     end

@@ -21,6 +21,7 @@ module sag_reissue
   output logic [TRACKER_W-1:0]                read_address,
   input  logic                                read_grant,
   input  logic [HEADER_W-1:0]                 read_header,
+  output logic [NUM_BANKS-1:0]                pick_reading,
   output logic                                copy_request,
   output logic [TRACKER_W-1:0]                copy_address,
   input  logic                                copy_grant,
@@ -137,6 +138,16 @@ module sag_reissue
   assign read_address = {job_bank, job_tracker};
   assign copy_request = copy_pending && header_read;
   assign copy_address = {job_bank, send_tracker};
+
+  // A moved completion frees its normal tracker to the directory, so the picked bank sends none until the picked
+  // tracker's header has been read. A new allocation of that tracker would otherwise overwrite the word first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_reading <= '0;
+    end else begin
+      pick_reading <= pick_valid | (pick_reading & {NUM_BANKS{!read_grant}});
+    end
+  end
 
   // reply registers
   sag_icg u_reply_icg (

@@ -80,6 +80,7 @@ module sag_top
   logic [NUM_BANKS-1:0]                  pick_valid;
   logic [LOCAL_W-1:0]                    pick_tracker;
   logic [BANK_W-1:0]                     pick_bank;
+  logic [NUM_BANKS-1:0]                  pick_reading;
   logic                                  pick_escalated;
 
   logic [NUM_BANKS-1:0]                  reply_valid;
@@ -227,6 +228,7 @@ module sag_top
     .retry_ready      (retry_ready[0]),
     .pick_valid       (pick_valid[0]),
     .pick_tracker     (pick_tracker),
+    .pick_reading     (pick_reading[0]),
     .reply_valid      (reply_valid[0]),
     .reply_kind       (reply_kind[0]),
     .reply_tracker    (reply_tracker[0]),
@@ -274,6 +276,7 @@ module sag_top
     .retry_ready      (retry_ready[1]),
     .pick_valid       (pick_valid[1]),
     .pick_tracker     (pick_tracker),
+    .pick_reading     (pick_reading[1]),
     .reply_valid      (reply_valid[1]),
     .reply_kind       (reply_kind[1]),
     .reply_tracker    (reply_tracker[1]),
@@ -321,6 +324,7 @@ module sag_top
     .retry_ready      (retry_ready[2]),
     .pick_valid       (pick_valid[2]),
     .pick_tracker     (pick_tracker),
+    .pick_reading     (pick_reading[2]),
     .reply_valid      (reply_valid[2]),
     .reply_kind       (reply_kind[2]),
     .reply_tracker    (reply_tracker[2]),
@@ -368,6 +372,7 @@ module sag_top
     .retry_ready      (retry_ready[3]),
     .pick_valid       (pick_valid[3]),
     .pick_tracker     (pick_tracker),
+    .pick_reading     (pick_reading[3]),
     .reply_valid      (reply_valid[3]),
     .reply_kind       (reply_kind[3]),
     .reply_tracker    (reply_tracker[3]),
@@ -430,6 +435,7 @@ module sag_top
     .read_address     (read_address),
     .read_grant       (read_grant),
     .read_header      (read_header),
+    .pick_reading     (pick_reading),
     .copy_request     (copy_request),
     .copy_address     (copy_address),
     .copy_grant       (copy_grant),

@@ -34,6 +34,7 @@ module scan_bank_tb;
     .retry_ready      (1'b0),
     .pick_valid       (1'b0),
     .pick_tracker     ('0),
+    .pick_reading     (1'b0),
     .reply_valid      (),
     .reply_kind       (),
     .reply_tracker    (),

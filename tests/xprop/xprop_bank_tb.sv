@@ -29,6 +29,7 @@ module xprop_bank_tb;
   logic                        retry_ready = 1'b0;
   logic                        pick_valid = 1'b0;
   logic [LOCAL_W-1:0]          pick_tracker = '0;
+  logic                        pick_reading = 1'b0;
   logic                        reply_valid;
   logic [1:0]                  reply_kind;
   logic [LOCAL_W-1:0]          reply_tracker;
@@ -75,6 +76,7 @@ module xprop_bank_tb;
     .retry_ready      (retry_ready),
     .pick_valid       (pick_valid),
     .pick_tracker     (pick_tracker),
+    .pick_reading     (pick_reading),
     .reply_valid      (reply_valid),
     .reply_kind       (reply_kind),
     .reply_tracker    (reply_tracker),
@@ -138,6 +140,7 @@ module xprop_bank_tb;
     retry_ready   = 1'($urandom);
     pick_valid    = ($urandom % 8) == 0;
     pick_tracker  = LOCAL_W'($urandom);
+    pick_reading  = 1'($urandom);
     sent_valid    = ($urandom % 8) == 0;
     sent_tracker  = LOCAL_W'($urandom);
     cpl_ack       = (cpl_valid === 1'b1) && 1'($urandom);
@@ -156,6 +159,7 @@ module xprop_bank_tb;
     dat_valid   = 1'b0;
     retry_ready = 1'b0;
     pick_valid  = 1'b0;
+    pick_reading = 1'b0;
     sent_valid  = 1'b0;
     cpl_ack     = 1'b0;
   endtask
