@@ -121,7 +121,8 @@ Resets
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and may be released
 at any time; each is synchronized inside the block. Both clocks must run
-during a reset.
+during a reset. Outside a reset ``hclk`` may stop. The core then keeps the
+settings it last took, and the counter copies are not refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +134,7 @@ during a reset.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - the mesh stop's RSP, DAT and SNP logic and the directory's allocation and completion logic
-     - ``snp_sender_ready`` and ``cpl_sender_ready`` at the third ``clk`` edge after ``rst_n`` rises, ``alloc_ready`` about 36 cycles after it
+     - ``snp_sender_ready`` and ``cpl_sender_ready`` at the third ``clk`` edge after ``rst_n`` rises, ``alloc_ready`` at the 36th ``clk`` edge after it (the 34th with ``test_mode`` high)
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - nothing; traffic goes on
@@ -187,7 +188,7 @@ completion credits only while ``cpl_sender_ready`` is high.
 
 The block never holds an RSP flit or DAT beat back. The mesh stop's credit
 loop, from ``rsp_credit`` or ``dat_credit`` on the pins to the next flit on
-the pins, must be at most 8 cycles for full throughput. One completion
+the pins, must be at most 7 cycles for full throughput. One completion
 credit covers one completion of one or two beats. Allocation is a
 valid and ready handshake, and ``alloc_ready`` is low during the core's
 reset and the initialization after it.

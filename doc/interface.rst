@@ -112,7 +112,7 @@ Ports
    * - ``cpl_header``
      - out
      - 32
-     - completion header, see `Completion`_
+     - completion header, see `Completion header`_
    * - ``cpl_data``
      - out
      - 256
@@ -248,6 +248,8 @@ SNP flit
      - attempt
      - NACK count of the request at the pick, saturated at 31
 
+.. _Completion header:
+
 Completion
 ~~~~~~~~~~
 
@@ -274,7 +276,7 @@ Completion
      - 1 on the last beat of the completion
    * - 30:23
      - nacks
-     - NACKs received for the request, saturated at 255
+     - NACKs received for the request, saturated at 255. A moved completion carries the count at the move.
    * - 31
      - escalated
      - 1 when the tracker is a reserved one
@@ -341,10 +343,15 @@ later also wait while ``*_sender_ready`` is low.
      - 1 to 15 (A0), 2 to 15 (B0)
      - one completion of one or two beats
 
-The block never holds an RSP flit or DAT beat back, so it returns each
-credit in the cycle after the flit or beat arrives, and eight credits cover
-a credit loop of up to eight cycles at one flit per cycle. The block spends
-a completion credit when it sends beat 0, and beat 1 needs no credit.
+The block never holds an RSP flit or DAT beat back. It returns one credit
+in every cycle in which it owes one, initial credits included, so once the
+initial credits are out each credit is returned in the cycle after its flit
+or beat arrives. Eight credits then cover a loop of up to eight cycles from
+a flit on the pins to the next flit sent on its credit, at one flit per
+cycle. The block spends a completion credit when it sends beat 0, and
+beat 1 needs no credit. An SNP flit is on the pins at the earliest 2 cycles
+after the credit pulse that allows it, and beat 0 of a completion 3 cycles
+after it.
 Revision B0 keeps the last completion credit for priority completions
 (`Revision B0`_). The
 block's ``snp_sender_ready`` and ``cpl_sender_ready`` are low while the core
@@ -369,9 +376,10 @@ An acknowledgement or an acknowledgement with data counts one response. An
 acknowledgement with data also announces two DAT beats, which can arrive
 before or after it, since RSP and DAT are separate channels. A request has
 at most one acknowledgement with data. Every core answers each snoop it
-receives with exactly one RSP flit; a second answer to one snoop, or an
-answer from a core that was not snooped, is not detected and leaves the
-tracker's state undefined. A DAT beat is stored in the tracker's
+receives with exactly one RSP flit. A second answer to one snoop, or an
+answer from a core that was not snooped, to a busy tracker that has not
+completed or moved is not detected and leaves the tracker's state
+undefined. A DAT beat is stored in the tracker's
 line buffer at its beat number.
 
 Acknowledgements beyond the count are ignored. A NACK counts no response. It records the core in the tracker's NACK mask,
@@ -511,7 +519,7 @@ phase, as AHB-Lite requires.
      - ``STATUS``
      - RO
      - 0
-     - bit 0: core out of reset; bit 1: a written setting is not yet in use in the core
+     - bit 0: core out of reset. Bit 1: a written setting is not yet in use in the core. It is set by every write of ``THRESHOLD`` or ``BACKOFF``, also of an unchanged value, until the core uses the written value.
    * - 0x10
      - ``CPL_COUNT``
      - RO
@@ -521,7 +529,7 @@ phase, as AHB-Lite requires.
      - ``NACK_COUNT``
      - RO
      - 0
-     - NACK flits received
+     - NACK flits received, dropped ones included
    * - 0x18
      - ``SNP_COUNT``
      - RO
@@ -536,7 +544,7 @@ phase, as AHB-Lite requires.
      - ``ESC_COUNT``
      - RO
      - 0
-     - picks of requests in reserved trackers
+     - picks of retry entries of reserved trackers, including picks that send nothing
    * - 0x24
      - ``ERR_COUNT``
      - RO
@@ -546,7 +554,8 @@ phase, as AHB-Lite requires.
 The counters are 32 bits wide and wrap. They count in the core and are
 reset by ``rst_n``. The slave returns a copy that is refreshed every few
 cycles and is at most 16 ``hclk`` cycles old, which ``hresetn`` clears to
-zero. ``THRESHOLD`` and ``BACKOFF`` live in the ``hclk`` domain and are
+zero. While the core is in reset the copies keep the counts of their last
+refresh. ``THRESHOLD`` and ``BACKOFF`` live in the ``hclk`` domain and are
 copied to the core by the same exchange. The core uses the reset values
 until the first copy after its own reset arrives.
 
@@ -576,14 +585,15 @@ Resets
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. After ``rst_n`` rises the core leaves reset within three
 cycles, then clears the 32 NACK mask rows of each bank, one row per cycle,
-and raises ``alloc_ready`` about 36 cycles after ``rst_n`` rises. ``snp_sender_ready``
+and raises ``alloc_ready`` at the 36th rising edge of ``clk`` after
+``rst_n`` rises (the 34th with ``test_mode`` high). ``snp_sender_ready``
 and ``cpl_sender_ready`` rise at the third rising edge of ``clk`` after
 ``rst_n`` rises. With ``test_mode`` high the synchronizers are bypassed,
-so they rise at the first edge and ``alloc_ready`` two cycles earlier
-than in functional mode, and the AHB slave takes the transfer sampled at
-the first rising edge of ``hclk`` after ``hresetn`` rises. The
-block returns its RSP and DAT credits from the first cycle after it leaves
-reset in which the matching ``*_sender_ready`` is high. No port takes a
+so they rise at the first edge, and the AHB slave takes the transfer
+sampled at the first rising edge of ``hclk`` after ``hresetn`` rises. The
+first RSP (DAT) credit rises at the first rising edge of ``clk`` that
+samples ``rsp_sender_ready`` (``dat_sender_ready``) high, counting from and
+including the edge at which ``snp_sender_ready`` rises. No port takes a
 transfer while the logic behind it is in reset: allocations wait for
 ``alloc_ready``, flits wait for credits, and AHB transfers during
 ``hresetn`` are not taken. The AHB slave leaves reset two ``hclk`` cycles
@@ -599,10 +609,12 @@ Latency and throughput
 ----------------------
 
 Without contention, the first completion beat is on the pins 8 cycles after
-the last RSP flit or DAT beat of the request is on the pins. The plan allows
-10. Contention means another completion in the output pipeline, a DAT beat
-for the same bank in the cycle of the line buffer read, or no completion
-credit (in B0, fewer than two for a normal completion).
+the last RSP flit or DAT beat of the request is on the pins. For a count of
+zero the 8 cycles count from the cycle in which the allocation is
+transferred. The plan allows 10. Contention means another completion in
+the output pipeline, a DAT beat for the same bank in the cycle of the line
+buffer read, or no completion credit (in B0, fewer than two for a normal
+completion).
 
 The block takes one RSP flit and one DAT beat per cycle and sends one
 completion beat per cycle, so one line every two cycles, with the load
