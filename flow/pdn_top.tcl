@@ -29,7 +29,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
 # current runs along the bank's 0.288 um M6 pins (0.38 ohm a square) to the nearest M7 strap of its net. The
 # regular straps leave that middle up to 1.34 um from a strap of one net, in the west column VDD and at the
 # mirrored bank VSS. With TOP_M7_BANK_STRAPS = 1, the net whose regular strap misses the middle gets one more
-# strap beside the other net's strap there, TOP_M7_BANK_GAP um from it, on the middle's side.
+# strap beside the other net's strap there, TOP_M7_BANK_GAP um from it, on the middle's side, where that strap
+# comes nearer the middle than the regular one.
 set m7_extra {}
 if {$::env(TOP_M7_BANK_STRAPS)} {
     set m7_first [expr {$margin + $m7_offset}]
@@ -48,6 +49,7 @@ if {$::env(TOP_M7_BANK_STRAPS)} {
             if {abs($middle - $centre($net)) <= $m7_width / 2.0} continue
             set side [expr {$middle >= $centre($other) ? 1 : -1}]
             set extra [expr {$centre($other) + $side * ($m7_width + $::env(TOP_M7_BANK_GAP))}]
+            if {abs($extra - $middle) >= abs($centre($net) - $middle)} continue
             if {abs($extra - $centre($net)) < $m7_width + $::env(TOP_M7_BANK_GAP)} {
                 error "floorplan: an extra $net strap at $extra um would come too near the strap at $centre($net) um"
             }

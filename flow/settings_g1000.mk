@@ -9,7 +9,7 @@ export PAYLOAD_OUTSIDE_PCT
 
 # floorplan
 # The grade keeps the chip's slot, the outline of the 850 MHz layouts, so the bank's core keeps its size.
-BANK_CORE = 80.946 81.000
+BANK_CORE = 81.162 81.270
 
 # power grid
 # The top's worst drop lies under the notch east of the mirrored bank, around the header macros' clock buffers and

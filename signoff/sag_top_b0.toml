@@ -14,16 +14,16 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The patch adds combinational cells and no register, and an added cell changes none of these, so nothing is
 # excepted.
 
-# The requirements allow 300 top-level cells added or moved over both ECOs, and ECO 1 added 108.
+# The requirements allow 300 top-level cells added or moved over both ECOs, and ECO 1 added 107.
 [[goal]]
 figure = "cells_added"
-max = 192
+max = 193
 
 [[goal]]
 figure = "cells_moved"
-max = 192
+max = 193
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 192
+max = 193
