@@ -61,8 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=nack",
-      "+test=nack_race",
+      "+test=nack+nack_race",
       "+test=escalation",
       "+test=core_reset",
       "+test=sender_ready",
@@ -70,7 +69,8 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=full_occupancy"
+      "+test=full_occupancy",
+      "+test=cpl_credit_lock+reissue_header+throughput"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

@@ -1,9 +1,9 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -65,13 +65,13 @@
-       "+test=nack",
-       "+test=nack_race",
+@@ -64,14 +64,14 @@
+       "+test=latency",
+       "+test=nack+nack_race",
        "+test=escalation",
 -      "+test=core_reset",
 -      "+test=sender_ready",
@@ -12,8 +12,9 @@ diff -ruN a/design.json b/design.json
        "+test=reset_sweep",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=full_occupancy"
-+      "+test=full_occupancy",
+       "+test=full_occupancy",
+-      "+test=cpl_credit_lock+reissue_header+throughput"
++      "+test=cpl_credit_lock+reissue_header+throughput",
 +      "+test=escalated_pick"
      ],
      "seconds": 10,
@@ -40,8 +41,8 @@ diff -ruN a/tb/sag_ref_model.sv b/tb/sag_ref_model.sv
 diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
 --- a/tb/sag_tb.sv
 +++ b/tb/sag_tb.sv
-@@ -2556,6 +2556,119 @@
-     check_counters("full occupancy", 1);
+@@ -2872,6 +2872,119 @@
+     check_counters("throughput", 1);
    endtask
  
 +  // an escalated entry is picked ahead of older normal entries; every entry waits for an SNP credit, so that all
@@ -160,10 +161,10 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    // the knobs of the mesh, core and directory models, as every test finds them
    function automatic void bench_defaults();
      rsp_ready_delay = 0;
-@@ -2634,6 +2747,7 @@
-         "registers": test_registers();
-         "random": test_random();
-         "full_occupancy": test_full_occupancy();
+@@ -2959,6 +3072,7 @@
+         "cpl_credit_lock": test_cpl_credit_lock();
+         "reissue_header": test_reissue_header();
+         "throughput": test_throughput();
 +        "escalated_pick": test_escalated_pick();
          default: fail($sformatf("unknown test %s", test_name));
        endcase

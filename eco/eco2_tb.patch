@@ -1,30 +1,19 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -63,8 +63,7 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=latency",
--      "+test=nack",
--      "+test=nack_race",
-+      "+test=nack+nack_race",
-       "+test=escalation",
-       "+test=core_reset+sender_ready",
-       "+test=registers+ahb_reset",
-@@ -72,7 +71,8 @@
-       "+test=random +seed=1",
+@@ -72,7 +72,7 @@
        "+test=random +seed=2",
        "+test=full_occupancy",
+       "+test=cpl_credit_lock+reissue_header+throughput",
 -      "+test=escalated_pick"
-+      "+test=escalated_pick",
-+      "+test=stall_reserved+stall_in_flight+credit_release"
++      "+test=escalated_pick+stall_reserved+stall_in_flight+credit_release"
      ],
      "seconds": 10,
      "timescale": "1ns/1ps"
 diff -ruN a/tb/sag_port_checks.sv b/tb/sag_port_checks.sv
 --- a/tb/sag_port_checks.sv
 +++ b/tb/sag_port_checks.sv
-@@ -62,6 +62,7 @@
+@@ -76,6 +76,7 @@
    wire cpl_beat0 = cpl_valid && !cpl_beat;
    wire cpl_moved = cpl_valid && cpl_status == 2'd2;
    wire cpl_reserved = int'(cpl_tracker[LOCAL_W-1:0]) >= NORMAL_PER_BANK;
@@ -32,21 +21,21 @@ diff -ruN a/tb/sag_port_checks.sv b/tb/sag_port_checks.sv
    wire checking = rst_n && run_edges > 4;
  
    // edges after the release of rst_n that the reset synchronizer takes, none when test_mode bypasses it
-@@ -72,6 +73,10 @@
-     else $display("BENCH FAIL: SNP flit sent without a credit");
+@@ -86,6 +87,10 @@
+     else fail("SNP flit sent without a credit");
    cpl_needs_credit: assert property (@(posedge clk) disable iff (!rst_n) cpl_beat0 |-> cpl_credits > 0)
-     else $display("BENCH FAIL: completion beat 0 sent without a credit");
+     else fail("completion beat 0 sent without a credit");
 +  // revision B0 keeps the last credit for priority completions; the count is the one seen at the pins, which can
 +  // run up to two cycles of returned credits ahead of the merge's own
 +  cpl_normal_reserve: assert property (@(posedge clk) disable iff (!rst_n) cpl_beat0 && cpl_normal |-> cpl_credits > 1)
-+    else $display("BENCH FAIL: normal completion beat 0 sent on the last completion credit (%0d held)", cpl_credits);
++    else fail($sformatf("normal completion beat 0 sent on the last completion credit (%0d held)", cpl_credits));
    rsp_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) rsp_credits + int'(rsp_credit) <= RSP_CREDITS)
-     else $display("BENCH FAIL: the block returned more RSP credits than its buffer holds");
+     else fail("the block returned more RSP credits than its buffer holds");
    dat_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) dat_credits + int'(dat_credit) <= DAT_CREDITS)
 diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
 --- a/tb/sag_tb.sv
 +++ b/tb/sag_tb.sv
-@@ -261,6 +261,7 @@
+@@ -273,6 +273,7 @@
    int cpl_return_min;
    int cpl_return_max;
    bit cpl_hold;
@@ -54,7 +43,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    int cpl_rx_delay;
    int cpl_rx_wait = 0;
    bit cpl_rx_on = 0;
-@@ -842,9 +843,11 @@
+@@ -928,9 +929,11 @@
          cpl_credit_d <= 1;
          cpl_initial_left--;
        end
@@ -67,7 +56,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        end
      end
    endtask
-@@ -1613,9 +1616,9 @@
+@@ -1725,9 +1728,9 @@
      int bound;
      int moves;
  
@@ -79,7 +68,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      cpl_return_min = 3;
      cpl_return_max = 6;
      @(posedge clk);
-@@ -1869,7 +1872,7 @@
+@@ -1981,7 +1984,7 @@
        snp_rx_delay = (i * 3) % 11;
        cpl_rx_delay = 10 - i;
        snp_depth = 2 + i % 3;
@@ -88,7 +77,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        @(posedge clk);
        #(0.1 + 0.05 * i);
        core_reset(8 * clk_period);
-@@ -1911,7 +1914,7 @@
+@@ -2023,7 +2026,7 @@
        snp_hold = 0;
        wait_idle(2000, "SNP credits after reset");
  
@@ -97,7 +86,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        cpl_hold = 1;
        seen0 = cpl_beat0_seen;
        t0 = cyc + 10;
-@@ -1921,8 +1924,9 @@
+@@ -2033,8 +2036,9 @@
          send(r);
        end
        clocks(80);
@@ -109,7 +98,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        cpl_hold = 0;
        wait_idle(2000, "completion credits after reset");
      end
-@@ -2401,7 +2405,7 @@
+@@ -2516,7 +2520,7 @@
      threshold = thresholds[threshold % 4];
      backoff = range(0, 40);
      snp_depth = range(1, 15);
@@ -118,7 +107,16 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      snp_return_min = 1;
      snp_return_max = range(1, 10);
      cpl_return_min = 1;
-@@ -2669,6 +2673,213 @@
+@@ -2720,7 +2724,7 @@
+     int planned;
+     bit stalled;
+     bit seen [int];
+-    cpl_depth = 1;
++    cpl_depth = 2;
+     cpl_return_min = 1;
+     cpl_return_max = 1;
+     beat_min = 0;
+@@ -3017,6 +3021,213 @@
      check_counters("escalated pick", 1);
    endtask
  
@@ -332,7 +330,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    // the knobs of the mesh, core and directory models, as every test finds them
    function automatic void bench_defaults();
      rsp_ready_delay = 0;
-@@ -2692,6 +2903,7 @@
+@@ -3042,6 +3253,7 @@
      cpl_return_min = 1;
      cpl_return_max = 3;
      cpl_hold = 0;
@@ -340,9 +338,9 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      cpl_rx_delay = 0;
      strict_groups = 0;
      pick_gap = 0;
-@@ -2748,6 +2960,9 @@
-         "random": test_random();
-         "full_occupancy": test_full_occupancy();
+@@ -3105,6 +3317,9 @@
+         "reissue_header": test_reissue_header();
+         "throughput": test_throughput();
          "escalated_pick": test_escalated_pick();
 +        "stall_reserved": test_stall_reserved();
 +        "stall_in_flight": test_stall_in_flight();

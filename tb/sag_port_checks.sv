@@ -30,8 +30,22 @@ module sag_port_checks
   input logic                   hresp
 );
 
+  // failures, which the testbench adds to its own count
+  int failures = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL: %s", text);
+  endfunction
+
   int reset_edges = 0;
   int run_edges = 0;
+
+  // a reset that falls in the time step of an edge reaches the block's registers only at the next edge, so that
+  // edge is not counted as one in reset
+  logic reset_before_edge = 0;
+  always @(posedge clk or negedge rst_n)
+    reset_before_edge <= !rst_n;
 
   // credits held by each sender
   int rsp_credits = 0;
@@ -69,51 +83,51 @@ module sag_port_checks
 
   // credit rules
   snp_needs_credit: assert property (@(posedge clk) disable iff (!rst_n) snp_valid |-> snp_credits > 0)
-    else $display("BENCH FAIL: SNP flit sent without a credit");
+    else fail("SNP flit sent without a credit");
   cpl_needs_credit: assert property (@(posedge clk) disable iff (!rst_n) cpl_beat0 |-> cpl_credits > 0)
-    else $display("BENCH FAIL: completion beat 0 sent without a credit");
+    else fail("completion beat 0 sent without a credit");
   rsp_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) rsp_credits + int'(rsp_credit) <= RSP_CREDITS)
-    else $display("BENCH FAIL: the block returned more RSP credits than its buffer holds");
+    else fail("the block returned more RSP credits than its buffer holds");
   dat_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) dat_credits + int'(dat_credit) <= DAT_CREDITS)
-    else $display("BENCH FAIL: the block returned more DAT credits than its buffer holds");
+    else fail("the block returned more DAT credits than its buffer holds");
   rsp_credit_prompt: assert property (@(posedge clk) disable iff (!rst_n) rsp_first_seen && rsp_credits < RSP_CREDITS |-> rsp_credit)
-    else $display("BENCH FAIL: the block owes an RSP credit and did not return it in this cycle");
+    else fail("the block owes an RSP credit and did not return it in this cycle");
   dat_credit_prompt: assert property (@(posedge clk) disable iff (!rst_n) dat_first_seen && dat_credits < DAT_CREDITS |-> dat_credit)
-    else $display("BENCH FAIL: the block owes a DAT credit and did not return it in this cycle");
+    else fail("the block owes a DAT credit and did not return it in this cycle");
   rsp_credit_ready: assert property (@(posedge clk) disable iff (!rst_n) rsp_credit |-> rsp_ready_seen)
-    else $display("BENCH FAIL: RSP credit returned before rsp_sender_ready");
+    else fail("RSP credit returned before rsp_sender_ready");
   dat_credit_ready: assert property (@(posedge clk) disable iff (!rst_n) dat_credit |-> dat_ready_seen)
-    else $display("BENCH FAIL: DAT credit returned before dat_sender_ready");
+    else fail("DAT credit returned before dat_sender_ready");
 
   // completion header rules
   moved_never_reserved: assert property (@(posedge clk) disable iff (!rst_n) cpl_moved |-> !cpl_reserved && !cpl_header[31])
-    else $display("BENCH FAIL: moved completion with reserved tracker %0d", cpl_tracker);
+    else fail($sformatf("moved completion with reserved tracker %0d", cpl_tracker));
   escalated_bit: assert property (@(posedge clk) disable iff (!rst_n) cpl_valid |-> cpl_header[31] == cpl_reserved)
-    else $display("BENCH FAIL: completion escalated bit disagrees with tracker %0d", cpl_tracker);
+    else fail($sformatf("completion escalated bit disagrees with tracker %0d", cpl_tracker));
   status_legal: assert property (@(posedge clk) disable iff (!rst_n) cpl_valid |-> cpl_status != 2'd3)
-    else $display("BENCH FAIL: completion status 3");
+    else fail("completion status 3");
 
   // AHB slave never waits and never errs
   ahb_constant: assert property (@(posedge hclk) hreadyout === 1'b1 && hresp === 1'b0)
-    else $display("BENCH FAIL: hreadyout or hresp changed");
+    else fail("hreadyout or hresp changed");
 
   // no unknown control output once out of reset
   controls_known: assert property (@(posedge clk) checking |->
       !$isunknown({rsp_credit, dat_credit, snp_valid, snp_sender_ready, alloc_ready, cpl_valid, cpl_sender_ready}))
-    else $display("BENCH FAIL: a control output is unknown after reset");
+    else fail("a control output is unknown after reset");
   snp_known: assert property (@(posedge clk) checking && snp_valid |-> !$isunknown(snp_flit))
-    else $display("BENCH FAIL: SNP flit has unknown bits");
+    else fail("SNP flit has unknown bits");
   cpl_known: assert property (@(posedge clk) checking && cpl_valid |-> !$isunknown(cpl_header))
-    else $display("BENCH FAIL: completion header has unknown bits");
+    else fail("completion header has unknown bits");
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && reset_before_edge) begin
 
       // the pins may still show what left before the reset arrived
       if (reset_edges > 0) begin
         if (snp_valid || cpl_valid || alloc_ready || rsp_credit || dat_credit || snp_sender_ready || cpl_sender_ready) begin
-          $display("BENCH FAIL: output active while rst_n is low (snp %0d cpl %0d alloc_ready %0d credits %0d %0d ready %0d %0d)",
-                   snp_valid, cpl_valid, alloc_ready, rsp_credit, dat_credit, snp_sender_ready, cpl_sender_ready);
+          fail($sformatf("output active while rst_n is low (snp %0d cpl %0d alloc_ready %0d credits %0d %0d ready %0d %0d)",
+                         snp_valid, cpl_valid, alloc_ready, rsp_credit, dat_credit, snp_sender_ready, cpl_sender_ready));
           $error("output active during core reset");
         end
       end
@@ -140,21 +154,21 @@ module sag_port_checks
       // still inside the reset synchronizer, or at the edge where the core leaves reset
       if (run_edges <= int'(sync_edges)) begin
         if (snp_valid || cpl_valid || alloc_ready || rsp_credit || dat_credit || snp_sender_ready || cpl_sender_ready) begin
-          $display("BENCH FAIL: output active at clock edge %0d after rst_n rose, test_mode %0d", run_edges + 1, test_mode);
+          fail($sformatf("output active at clock edge %0d after rst_n rose, test_mode %0d", run_edges + 1, test_mode));
           $error("output active before the synchronized release");
         end
       end
 
       // ready outputs rise at the first edge out of reset and stay high
       if (run_edges > int'(sync_edges) && (!snp_sender_ready || !cpl_sender_ready)) begin
-        $display("BENCH FAIL: snp_sender_ready %0d, cpl_sender_ready %0d at clock edge %0d after rst_n rose, test_mode %0d",
-                 snp_sender_ready, cpl_sender_ready, run_edges + 1, test_mode);
+        fail($sformatf("snp_sender_ready %0d, cpl_sender_ready %0d at clock edge %0d after rst_n rose, test_mode %0d",
+                       snp_sender_ready, cpl_sender_ready, run_edges + 1, test_mode));
         $error("sender ready low out of reset");
       end
       if (alloc_ready)
         alloc_ready_seen <= 1;
       else if (alloc_ready_seen) begin
-        $display("BENCH FAIL: alloc_ready fell outside a reset");
+        fail("alloc_ready fell outside a reset");
         $error("alloc_ready fell");
       end
       if (rsp_credit)
@@ -163,16 +177,26 @@ module sag_port_checks
         dat_first_seen <= 1;
 
       // the testbench's own senders and receivers
-      if (rsp_valid && rsp_credits == 0)
+      if (rsp_valid && rsp_credits == 0) begin
+        failures++;
         $error("testbench sent an RSP flit without a credit");
-      if (dat_valid && dat_credits == 0)
+      end
+      if (dat_valid && dat_credits == 0) begin
+        failures++;
         $error("testbench sent a DAT beat without a credit");
-      if (snp_credit && !snp_ready_seen)
+      end
+      if (snp_credit && !snp_ready_seen) begin
+        failures++;
         $error("testbench returned an SNP credit before snp_sender_ready");
-      if (cpl_credit && !cpl_ready_seen)
+      end
+      if (cpl_credit && !cpl_ready_seen) begin
+        failures++;
         $error("testbench returned a completion credit before cpl_sender_ready");
-      if (snp_credits + int'(snp_credit) > 15 || cpl_credits + int'(cpl_credit) > 15)
+      end
+      if (snp_credits + int'(snp_credit) > 15 || cpl_credits + int'(cpl_credit) > 15) begin
+        failures++;
         $error("testbench gave more than 15 credits");
+      end
 
       rsp_credits <= rsp_credits + int'(rsp_credit) - int'(rsp_valid);
       dat_credits <= dat_credits + int'(dat_credit) - int'(dat_valid);
@@ -191,11 +215,11 @@ module sag_port_checks
       if (cpl_valid && !$isunknown(cpl_header)) begin
         if (!cpl_beat) begin
           if (beat1_due[cpl_tracker]) begin
-            $display("BENCH FAIL: tracker %0d sent beat 0 while beat 1 of its previous completion is due", cpl_tracker);
+            fail($sformatf("tracker %0d sent beat 0 while beat 1 of its previous completion is due", cpl_tracker));
             $error("completion beat order");
           end
           if (cpl_last != (cpl_status != 2'd1)) begin
-            $display("BENCH FAIL: beat 0 of tracker %0d status %0d has last %0d", cpl_tracker, cpl_status, cpl_last);
+            fail($sformatf("beat 0 of tracker %0d status %0d has last %0d", cpl_tracker, cpl_status, cpl_last));
             $error("completion last bit");
           end
           if (cpl_status == 2'd1) begin
@@ -205,7 +229,7 @@ module sag_port_checks
         end
         else begin
           if (!beat1_due[cpl_tracker] || beat1_tag[cpl_tracker] != cpl_header[11:0] || cpl_status != 2'd1 || !cpl_last) begin
-            $display("BENCH FAIL: beat 1 of tracker %0d without its beat 0 (status %0d, last %0d)", cpl_tracker, cpl_status, cpl_last);
+            fail($sformatf("beat 1 of tracker %0d without its beat 0 (status %0d, last %0d)", cpl_tracker, cpl_status, cpl_last));
             $error("completion beat order");
           end
           beat1_due[cpl_tracker] <= 0;

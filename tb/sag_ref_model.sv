@@ -207,9 +207,12 @@ package sag_ref_model;
       core = int'(flit[13:7]);
       kind = int'(flit[15:14]);
       r = owner[id];
-      dropped = 0;
-      if (r == null || kind == 3 || (kind == 1 && r.ack_data_seen)) begin
-        dropped = 1;
+
+      // the handle is tested in its own if, because a build of the simulator can evaluate both operands of ||
+      dropped = r == null;
+      if (r != null)
+        dropped = kind == 3 || (kind == 1 && r.ack_data_seen);
+      if (dropped) begin
         err_count++;
         if (kind == 2)
           nack_errors++;
@@ -263,9 +266,10 @@ package sag_ref_model;
       id = header[6:0];
       beat = int'(header[7]);
       r = owner[id];
-      dropped = 0;
-      if (r == null || r.beats >= 2) begin
-        dropped = 1;
+      dropped = r == null;
+      if (r != null)
+        dropped = r.beats >= 2;
+      if (dropped) begin
         err_count++;
         return;
       end

@@ -221,6 +221,18 @@ module sag_tb;
   int                     rsp_ready_wait = 0;
   int                     dat_ready_wait = 0;
 
+  // the mesh stop sends its oldest due flit on a credit, and the flit reaches the pins mesh_credit_min to
+  // mesh_credit_max cycles after the credit, so flits can pass each other
+  int                     mesh_credit_min;
+  int                     mesh_credit_max;
+  logic [RSP_FLIT_W-1:0]  rsp_transit_flit [$];
+  bit                     rsp_transit_error [$];
+  int                     rsp_transit_at [$];
+  logic [DAT_HDR_W-1:0]   dat_transit_header [$];
+  logic [LINE_BEAT_W-1:0] dat_transit_data [$];
+  bit                     dat_transit_error [$];
+  int                     dat_transit_at [$];
+
   // beats for a free tracker, sent whenever no queued beat is due; the block drops them
   int                     dat_fill;
 
@@ -280,10 +292,14 @@ module sag_tb;
   int                   last_snp_core [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   run_start [NUM_BANKS * TRACKERS_PER_BANK] = '{default: 0};
   int                   reissue_floor;
+  sag_request           reissue_owner;
 
   // traffic generators
   bit workload_on;
   int workload_bank = 0;
+  int workload_count;
+  bit random_banks;
+  bit reuse_moved;
   bit random_on;
   int random_rate;
   int random_big_left;
@@ -339,6 +355,20 @@ module sag_tb;
     if (candidates.size() == 0)
       return -1;
     return candidates[range(0, candidates.size() - 1)];
+  endfunction
+
+  // a bank with a free normal tracker, chosen at random; -1 when every one is busy
+  function automatic int open_bank();
+    int banks [$];
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int i = 0; i < NORMAL_PER_BANK; i++)
+        if (!dir_busy[bank * TRACKERS_PER_BANK + i]) begin
+          banks.push_back(bank);
+          break;
+        end
+    if (banks.size() == 0)
+      return -1;
+    return banks[range(0, banks.size() - 1)];
   endfunction
 
   // a request with count distinct random cores; null when the bank has no free tracker
@@ -516,6 +546,13 @@ module sag_tb;
                        c - r.nack_at[core], reissue_floor));
     end
 
+    // a test that reissues one request only names it, and every flit must carry the header of its allocation
+    if (reissue_owner != null) begin
+      if (snp_flit[74:14] != reissue_owner.header)
+        fail($sformatf("SNP flit to core %0d with tracker %0d carries header %h, %s was allocated with %h", core, id,
+                       snp_flit[74:14], reissue_owner.name(), reissue_owner.header));
+    end
+
     if (trace)
       $display("[%0d] SNP core %0d tracker %0d attempt %0d", c, core, id, snp_flit[79:75]);
     error = model.snp(snp_flit, c, r);
@@ -557,6 +594,10 @@ module sag_tb;
       if (freed >= 0) begin
         dir_busy[freed] = 0;
         last_freed[freed / TRACKERS_PER_BANK] = freed;
+
+        // the directory takes a moved request's normal tracker back at once
+        if (reuse_moved && cpl_header[20:19] == 2'd2)
+          send(make_request(freed / TRACKERS_PER_BANK, 0, freed));
       end
       if (r.done)
         tag_busy[r.tag] = 0;
@@ -585,12 +626,22 @@ module sag_tb;
   // traffic generators
   function automatic void workload_step();
     sag_request r;
+    int bank;
     for (int i = 0; i < NUM_BANKS && alloc_r_q.size() < 2; i++) begin
-      r = make_request(workload_bank, 2);
+      if (random_banks) begin
+        bank = open_bank();
+        if (bank < 0)
+          break;
+      end
+      else
+        bank = workload_bank;
+      r = make_request(bank, workload_count);
       workload_bank = (workload_bank + 1) % NUM_BANKS;
       if (r != null) begin
-        r.script[r.cores[0]].push_back(REPLY_ACK_DATA);
-        r.script[r.cores[1]].push_back(REPLY_ACK);
+        if (workload_count > 0) begin
+          r.script[r.cores[0]].push_back(REPLY_ACK_DATA);
+          r.script[r.cores[1]].push_back(REPLY_ACK);
+        end
         send(r);
       end
     end
@@ -646,6 +697,13 @@ module sag_tb;
     cpl_return_q.delete();
     rsp_held = 0;
     dat_held = 0;
+    rsp_transit_flit.delete();
+    rsp_transit_error.delete();
+    rsp_transit_at.delete();
+    dat_transit_header.delete();
+    dat_transit_data.delete();
+    dat_transit_error.delete();
+    dat_transit_at.delete();
     snp_rx_on = 0;
     cpl_rx_on = 0;
     group_left.delete();
@@ -688,6 +746,7 @@ module sag_tb;
   task automatic env_cycle();
     int c;
     int pick;
+    int due;
     c = cyc;
 
     // what the block shows this cycle, before what it takes
@@ -765,21 +824,33 @@ module sag_tb;
         pick = i;
         break;
       end
-    rsp_valid_d <= 0;
     if (pick >= 0 && rsp_held > 0 && rsp_sender_ready) begin
-      rsp_valid_d <= 1;
-      rsp_flit_d <= rsp_flit_q[pick];
-      rsp_pins_error <= rsp_error_q[pick];
+      rsp_transit_flit.push_back(rsp_flit_q[pick]);
+      rsp_transit_error.push_back(rsp_error_q[pick]);
+      rsp_transit_at.push_back(c + range(mesh_credit_min, mesh_credit_max) - 1);
       rsp_flit_q.delete(pick);
       rsp_at_q.delete(pick);
       rsp_error_q.delete(pick);
       rsp_held--;
-      rsp_sent++;
     end
     else if (pick >= 0)
       rsp_stalls++;
     else
       rsp_starved++;
+    pick = -1;
+    foreach (rsp_transit_at[i])
+      if (rsp_transit_at[i] <= c && (pick < 0 || rsp_transit_at[i] < rsp_transit_at[pick]))
+        pick = i;
+    rsp_valid_d <= 0;
+    if (pick >= 0) begin
+      rsp_valid_d <= 1;
+      rsp_flit_d <= rsp_transit_flit[pick];
+      rsp_pins_error <= rsp_transit_error[pick];
+      rsp_transit_flit.delete(pick);
+      rsp_transit_error.delete(pick);
+      rsp_transit_at.delete(pick);
+      rsp_sent++;
+    end
 
     // DAT sender
     pick = -1;
@@ -788,22 +859,37 @@ module sag_tb;
         pick = i;
         break;
       end
-    dat_valid_d <= 0;
     if (pick >= 0 && dat_held > 0 && dat_sender_ready) begin
-      dat_valid_d <= 1;
-      dat_header_d <= dat_header_q[pick];
-      dat_data_d <= dat_data_q[pick];
-      dat_pins_error <= dat_error_q[pick];
+      dat_transit_header.push_back(dat_header_q[pick]);
+      dat_transit_data.push_back(dat_data_q[pick]);
+      dat_transit_error.push_back(dat_error_q[pick]);
+      dat_transit_at.push_back(c + range(mesh_credit_min, mesh_credit_max) - 1);
       dat_header_q.delete(pick);
       dat_data_q.delete(pick);
       dat_at_q.delete(pick);
       dat_error_q.delete(pick);
       dat_held--;
-      dat_sent++;
     end
     else if (pick >= 0)
       dat_stalls++;
-    else if (dat_fill >= 0 && dat_held > 0 && dat_sender_ready) begin
+    due = pick;
+    pick = -1;
+    foreach (dat_transit_at[i])
+      if (dat_transit_at[i] <= c && (pick < 0 || dat_transit_at[i] < dat_transit_at[pick]))
+        pick = i;
+    dat_valid_d <= 0;
+    if (pick >= 0) begin
+      dat_valid_d <= 1;
+      dat_header_d <= dat_transit_header[pick];
+      dat_data_d <= dat_transit_data[pick];
+      dat_pins_error <= dat_transit_error[pick];
+      dat_transit_header.delete(pick);
+      dat_transit_data.delete(pick);
+      dat_transit_error.delete(pick);
+      dat_transit_at.delete(pick);
+      dat_sent++;
+    end
+    else if (due < 0 && dat_fill >= 0 && dat_held > 0 && dat_sender_ready) begin
       dat_valid_d <= 1;
       dat_header_d <= {24'(rnd()), 1'(rnd()), TRACKER_W'(dat_fill)};
       dat_data_d <= {8{rnd()}};
@@ -870,6 +956,7 @@ module sag_tb;
 
   function automatic bit env_idle();
     return model.active() == 0 && alloc_r_q.size() == 0 && rsp_at_q.size() == 0 && dat_at_q.size() == 0 &&
+           rsp_transit_at.size() == 0 && dat_transit_at.size() == 0 &&
            !alloc_valid && !rsp_valid && !dat_valid && snp_return_q.size() == 0 && cpl_return_q.size() == 0 &&
            snp_initial_left == 0 && cpl_initial_left == 0 && !snp_credit && !cpl_credit;
   endfunction
@@ -927,6 +1014,27 @@ module sag_tb;
     end
     if (ready_cycle - release_cycle < 32 || ready_cycle - release_cycle > 48)
       fail($sformatf("%s: alloc_ready rose %0d cycles after rst_n, expected about 36", what, ready_cycle - release_cycle));
+  endtask
+
+  // last edge of each clock
+  realtime clk_edge_at = 0;
+  realtime hclk_edge_at = 0;
+
+  always @(posedge clk or negedge clk)
+    clk_edge_at = $realtime;
+
+  always @(posedge hclk or negedge hclk)
+    hclk_edge_at = $realtime;
+
+  function automatic bit near_edge(realtime last, real period);
+    return $realtime - last < 0.05 || last + period / 2.0 - $realtime < 0.05;
+  endfunction
+
+  // a reset pin that moves in the time step of a clock edge leaves the order of the synchronizer and the checks
+  // free, so an instant within 0.05 ns of an edge of either clock is moved on by 0.15 ns
+  task automatic clear_of_edges();
+    while (near_edge(clk_edge_at, clk_period) || near_edge(hclk_edge_at, hclk_period))
+      #(0.15);
   endtask
 
   // rst_n is asserted now and released after length nanoseconds
@@ -1181,7 +1289,11 @@ module sag_tb;
 
     // the directory takes the normal tracker back at once, and its new beats must not reach the second copy
     gap_end = cyc;
-    while (cyc - gap_end < 60 && !(again != null && again.beats == 2)) begin
+    while (cyc - gap_end < 60) begin
+      if (again != null) begin
+        if (again.beats == 2)
+          break;
+      end
       @(posedge clk);
       #(0.2);
       if (again == null && second.moved_cpl_seen)
@@ -2140,6 +2252,9 @@ module sag_tb;
       for (int k = 0; k < 16; k++) begin
         @(posedge hclk);
         #(0.1 + k * 1.45);
+
+        // each length is whole periods of its own clock, so a release is as clear of the edges as its fall
+        clear_of_edges();
         case (kind)
           0: core_reset(8 * clk_period);
           1: begin
@@ -2450,8 +2565,10 @@ module sag_tb;
     int held;
     held = 0;
     for (int i = 0; i < NUM_BANKS * TRACKERS_PER_BANK; i++)
-      if (model.owner[i] != null && model.owner[i].current_id() == TRACKER_W'(i))
-        held++;
+      if (model.owner[i] != null) begin
+        if (model.owner[i].current_id() == TRACKER_W'(i))
+          held++;
+      end
     return held;
   endfunction
 
@@ -2556,10 +2673,243 @@ module sag_tb;
     check_counters("full occupancy", 1);
   endtask
 
+  // requests complete or moved inside the block whose completion has not been sent
+  function automatic int completions_owed();
+    int owed;
+    sag_request r;
+    owed = 0;
+    foreach (model.by_tag[t]) begin
+      r = model.by_tag[t];
+      if ((r.count_reached_cycle >= 0 && !r.done) || (r.moved && !r.moved_cpl_seen))
+        owed++;
+    end
+    return owed;
+  endfunction
+
+  // wait for r; the completion port must not stand still for limit cycles while completions are owed
+  task automatic wait_done_moving(sag_request r, int limit, string what, output bit stalled);
+    int start;
+    stalled = 0;
+    start = cyc;
+    while (!r.done) begin
+      @(posedge clk);
+      if (completions_owed() > 0 && cyc - last_cpl_cycle > limit && cyc - start > limit) begin
+        report_stuck();
+        fail($sformatf("%s: the completion port sent nothing for %0d cycles with %0d completions owed", what,
+                       cyc - last_cpl_cycle, completions_owed()));
+        stalled = 1;
+        return;
+      end
+      if (cyc - start > 10 * limit) begin
+        report_stuck();
+        fail($sformatf("%s: %s not complete after %0d cycles", what, r.name(), cyc - start));
+        stalled = 1;
+        return;
+      end
+    end
+  endtask
+
+  // a request moved to a reserved tracker and a line of the same bank, whose beat 0 is swept over the cycles around
+  // the move's reissue, on the fewest completion credits, which the directory returns only for a whole completion
+  task automatic test_cpl_credit_lock();
+    sag_request x;
+    sag_request y;
+    int t0;
+    int move_latency;
+    int line_latency;
+    int planned;
+    bit stalled;
+    bit seen [int];
+    cpl_depth = 1;
+    cpl_return_min = 1;
+    cpl_return_max = 1;
+    beat_min = 0;
+    beat_max = 0;
+    @(posedge clk);
+    #(0.2);
+    core_reset(10 * clk_period);
+    wait_block_ready("completion credit lock reset");
+    write_setting(CSR_THRESHOLD, 0);
+    model.strict_moves = 1;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_setting(CSR_BACKOFF, bank % 3);
+
+      // NACK to the move's reissue, and last beat to beat 0, each alone
+      x = make_request_on(bank, '{90});
+      x.script[90].push_back(REPLY_NACK);
+      x.script[90].push_back(REPLY_ACK);
+      x.reply_at[90] = cyc + 10;
+      x.reissue_delay = 4;
+      send(x);
+      wait_done(x, 500, "move alone");
+      y = make_request_on(bank, '{91});
+      y.script[91].push_back(REPLY_ACK_DATA);
+      y.reply_at[91] = cyc + 10;
+      send(y);
+      wait_done(y, 500, "line alone");
+      move_latency = x.first_snp_cycle - x.first_nack_cycle;
+      line_latency = y.cpl_cycle - y.last_input_cycle;
+      $display("completion credit lock: bank %0d at BACKOFF %0d, NACK to the move's reissue %0d cycles, last beat to beat 0 %0d cycles",
+               bank, bank % 3, move_latency, line_latency);
+      wait_idle(1000, "completion credit lock");
+
+      // the NACK and the last beat placed so that beat 0 would come spacing cycles after the reissue
+      for (int spacing = -8; spacing <= 8; spacing++) begin
+        t0 = cyc + 10;
+        x = make_request_on(bank, '{(5 * spacing + 100) % NUM_CORES});
+        x.script[x.cores[0]].push_back(REPLY_NACK);
+        x.script[x.cores[0]].push_back(REPLY_ACK);
+        x.reply_at[x.cores[0]] = t0;
+        x.reissue_delay = 4;
+        y = make_request_on(bank, '{(5 * spacing + 101) % NUM_CORES});
+        y.script[y.cores[0]].push_back(REPLY_ACK_DATA);
+        y.reply_at[y.cores[0]] = t0 + move_latency - line_latency + spacing - 1;
+        send(x);
+        send(y);
+        wait_done_moving(y, 300, $sformatf("bank %0d, spacing %0d", bank, spacing), stalled);
+        if (!stalled)
+          wait_done_moving(x, 300, $sformatf("bank %0d, spacing %0d", bank, spacing), stalled);
+        planned = y.last_input_cycle + line_latency - x.first_nack_cycle - move_latency;
+        seen[planned] = 1;
+        if (stalled) begin
+          $display("completion credit lock: %s NACKed at %0d, its reissue under tracker %0d at %0d; %s last beat at %0d, beat 0 at %0d",
+                   x.name(), x.first_nack_cycle, x.reserved_id, x.first_snp_cycle, y.name(), y.last_input_cycle, y.cpl_cycle);
+          return;
+        end
+        if (!x.moved)
+          fail($sformatf("%s NACKed at THRESHOLD 0 was not moved", x.name()));
+        wait_idle(1000, "completion credit lock");
+      end
+    end
+    for (int spacing = -8; spacing <= 8; spacing++)
+      if (!seen.exists(spacing))
+        fail($sformatf("no line was placed to send beat 0 %0d cycles after the move's reissue", spacing));
+    model.strict_moves = 0;
+    write_setting(CSR_THRESHOLD, 4);
+    write_setting(CSR_BACKOFF, 16);
+    wait_idle(1000, "completion credit lock");
+    check_counters("completion credit lock", 1);
+  endtask
+
+  // the directory allocates in every cycle, count-0 requests to free normal trackers, and takes back the normal
+  // tracker of a moved request as soon as its moved completion is in; every reissue keeps the request's header
+  task automatic test_reissue_header();
+    sag_request x;
+    int start;
+    int again_at;
+    int errors;
+    longint taken0;
+    write_setting(CSR_THRESHOLD, 0);
+    model.strict_moves = 1;
+    workload_count = 0;
+    random_banks = 1;
+    reuse_moved = 1;
+    for (int round = 0; round < 2 * NUM_BANKS; round++) begin
+      write_setting(CSR_BACKOFF, round % 4);
+      workload_on = 1;
+      clocks(40);
+
+      // NACKed once before and once after the move
+      x = make_request_on(round % NUM_BANKS, '{(17 * round + 23) % NUM_CORES});
+      x.script[x.cores[0]].push_back(REPLY_NACK);
+      x.script[x.cores[0]].push_back(REPLY_NACK);
+      x.script[x.cores[0]].push_back(REPLY_ACK);
+      x.reply_at[x.cores[0]] = 2;
+      x.reissue_delay = 2;
+      reissue_owner = x;
+      errors = failures;
+      send(x);
+      while (!x.allocated)
+        @(posedge clk);
+      start = cyc;
+      taken0 = allocs_taken;
+
+      // the stream goes on until the tracker is taken back, or for 200 cycles
+      again_at = -1;
+      while (again_at < 0 && cyc - start < 200) begin
+        @(posedge clk);
+        if (x.moved_cpl_seen && model.owner[x.normal_id] != null)
+          again_at = cyc;
+      end
+      if (again_at >= 0)
+        clocks(20);
+      if (allocs_taken - taken0 != longint'(cyc - start))
+        fail($sformatf("%0d allocations in the %0d cycles after %s", allocs_taken - taken0, cyc - start, x.name()));
+      workload_on = 0;
+      while (!x.done && failures == errors && cyc - start < 2000)
+        @(posedge clk);
+      if (failures != errors) begin
+        $display("reissue header: round %0d, %s allocated at %0d, moved completion at %0d, tracker %0d allocated again by %0d",
+                 round, x.name(), x.alloc_cycle, x.moved_cpl_cycle, x.normal_id, again_at);
+        return;
+      end
+      if (!x.done || x.reissues != 2 || !x.moved)
+        fail($sformatf("%s: done %0d, %0d reissues, moved %0d, expected 2 reissues and a move", x.name(), x.done,
+                       x.reissues, x.moved));
+      wait_idle(3000, "reissue header");
+      reissue_owner = null;
+    end
+    model.strict_moves = 0;
+    write_setting(CSR_THRESHOLD, 4);
+    write_setting(CSR_BACKOFF, 16);
+    wait_idle(1000, "reissue header");
+    check_counters("reissue header", 1);
+  endtask
+
+  // sustained load with short, varied answers and mesh credit loops, and banks chosen at random
+  task automatic test_throughput();
+    int warm;
+    int window;
+    int start;
+    longint rsp0, dat0, lines0, stalls0;
+    longint rsp_n, dat_n, lines_n;
+    warm = 2000;
+    window = 8000;
+    reply_min = 1;
+    reply_max = 3;
+    beat_min = 0;
+    beat_max = 2;
+    cpl_return_min = 1;
+    cpl_return_max = 1;
+    mesh_credit_min = 1;
+    mesh_credit_max = 7;
+    random_banks = 1;
+    workload_on = 1;
+    clocks(warm);
+
+    rsp0 = rsp_sent;
+    dat0 = dat_sent;
+    lines0 = lines_seen;
+    stalls0 = rsp_stalls + dat_stalls;
+    start = cyc;
+    clocks(window);
+    rsp_n = rsp_sent - rsp0;
+    dat_n = dat_sent - dat0;
+    lines_n = lines_seen - lines0;
+    $display("throughput window cycles %0d to %0d: %0d RSP flits, %0d DAT beats, %0d lines, %0d credit waits", start, cyc,
+             rsp_n, dat_n, lines_n, rsp_stalls + dat_stalls - stalls0);
+    $display("throughput per 1000 cycles: %0d RSP flits, %0d DAT beats, %0d lines", (rsp_n * 1000 + window / 2) / window,
+             (dat_n * 1000 + window / 2) / window, (lines_n * 1000 + window / 2) / window);
+    if (rsp_stalls + dat_stalls != stalls0)
+      fail($sformatf("the mesh waited %0d cycles for RSP or DAT credits in the window", rsp_stalls + dat_stalls - stalls0));
+
+    // the allowance covers requests in flight at the window's edges, which do not grow with the window
+    if (rsp_n < window - 2 || dat_n < window - 2)
+      fail($sformatf("the block took %0d RSP flits and %0d DAT beats in %0d cycles", rsp_n, dat_n, window));
+    if (lines_n < window / 2 - 8)
+      fail($sformatf("the block sent %0d lines in %0d cycles", lines_n, window));
+
+    workload_on = 0;
+    wait_idle(5000, "throughput drain");
+    check_counters("throughput", 1);
+  endtask
+
   // the knobs of the mesh, core and directory models, as every test finds them
   function automatic void bench_defaults();
     rsp_ready_delay = 0;
     dat_ready_delay = 0;
+    mesh_credit_min = 1;
+    mesh_credit_max = 1;
     dat_fill = -1;
     snp_depth = 15;
     snp_return_min = 1;
@@ -2583,7 +2933,11 @@ module sag_tb;
     strict_groups = 0;
     pick_gap = 0;
     reissue_floor = 0;
+    reissue_owner = null;
     workload_on = 0;
+    workload_count = 2;
+    random_banks = 0;
+    reuse_moved = 0;
     random_on = 0;
     random_rate = 30;
     random_big_left = 0;
@@ -2634,6 +2988,9 @@ module sag_tb;
         "registers": test_registers();
         "random": test_random();
         "full_occupancy": test_full_occupancy();
+        "cpl_credit_lock": test_cpl_credit_lock();
+        "reissue_header": test_reissue_header();
+        "throughput": test_throughput();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
@@ -2671,6 +3028,7 @@ module sag_tb;
     run_test(list);
 
     $display("FIGURE cycles %0d", cyc);
+    failures += u_checks.failures;
     if (failures == 0)
       $display("BENCH PASS");
     else
