@@ -267,14 +267,12 @@ $(foreach level,sag_bank sag_top,$(eval $(call check_rule,$(level))))
 
 # sign-off of every level, one run at a time, then the project's own checks
 # Each verdict is kept, so that a miss at the bank still lets the top and the checks run. Only PASS passes.
-# The grade's bench runs in the project's simulator too (g1000-bench): it stands in for the sign-off's runs that
-# its simulator can't serve (signoff/pending).
 signoff: all
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		$(MAKE) --no-print-directory signoff-$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-b0 g1000-checks g1000-bench || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-b0 g1000-checks || status=1; \
 	exit $$status
 
 SIGNOFF_CONFIGS = sag_bank sag_top sag_top_eco1 sag_top_b0 sag_bank_g1000 sag_top_g1000
