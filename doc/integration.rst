@@ -10,8 +10,8 @@ and what the block hands over with each revision.
 Outline and pins
 ----------------
 
-The outline is an L in a box of 214.272 um by 273.24 um. The notch, the
-northeast quarter above y = 136.62 um and east of x = 107.136 um, belongs
+The outline is an L in a box of 214.704 um by 274.05 um. The notch, the
+northeast quarter above y = 136.89 um and east of x = 107.352 um, belongs
 to the directory. The block routes on M1 to M7, and M8 and above are free
 for the chip over the whole outline.
 
@@ -23,21 +23,21 @@ for the chip over the whole outline.
      - layers
      - span along the edge (um)
    * - ``alloc_*`` (90)
-     - notch west edge, x = 107.136
+     - notch west edge, x = 107.352
      - M4, M6
-     - y = 138.8 to 176.4
+     - y = 139.1 to 176.7
    * - ``cpl_*`` (291)
-     - notch south edge, y = 136.62
+     - notch south edge, y = 136.89
      - M5, M7
-     - x = 109.3 to 212.1
+     - x = 109.5 to 212.5
    * - ``rsp_*``, ``dat_*``, ``snp_*`` (441)
      - south edge, y = 0
      - M5, M7
-     - x = 84.1 to 130.1
+     - x = 84.4 to 130.4
    * - AHB-Lite, clocks, resets, scan
      - west edge, x = 0
      - M4, M6
-     - y = 83.2 to 94.8
+     - y = 83.5 to 95.1
 
 The pins on the notch edges stop 0.1 um short of the edge and are
 0.192 um deep, so the directory's wires reach into the outline by 0.1 um.

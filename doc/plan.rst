@@ -215,7 +215,7 @@ patches, laid out anew at both levels as ``sag_bank_g1000`` and
 ``sag_top_g1000`` (``make g1000``, in ``build/g1000``). A0 and B0 at
 850 MHz stay as they are and are built by the same ``make``. The grade
 keeps the chip's slot, so these stay as at 850 MHz: the outline of the
-layouts (bank 83.106 um by 83.160 um, top 214.272 um by 273.240 um), the
+layouts (bank 83.322 um by 83.430 um, top 214.704 um by 274.050 um), the
 banks' places and orientations, the top's pins, taken from the A0 layout
 so that the directory and mesh owners' pin orders hold, the M8 feed points,
 the port budgets in picoseconds, the uncertainties, the 5% OCV, the
@@ -253,17 +253,17 @@ the crossing bound follows it, and the grade's settings are those of
 Start area
 ~~~~~~~~~~
 
-The bank's core keeps its size, 80.946 um by 81.000 um, so 46% of the
-core less the macros is 0.46 x (6,556.6 - 1,862.5) = 2,159 um2 of cells and
+The bank's core keeps its size, 81.162 um by 81.270 um, so 46% of the
+core less the macros is 0.46 x (6,596.0 - 1,862.5) = 2,177 um2 of cells and
 taps at the start of placement. The first synthesis at 1.0 ns with the
-850 MHz partition budget gave 2,202 um2 (46.9%). Its paths were the bank's
+850 MHz partition budget came out about 2% over that share. Its paths were the bank's
 completion outputs, where one select register drives the two-way choice
 of the 290 completion bits within 40% of the period, and synthesis
 upsized that choice. These bits meet only the merge's 4:1 choice and the
 merge register at the top, so the bank now keeps half the period for the
 payload (tag, tracker, status, last, NACK count and data), while the
 displayed valid, beat and class, which the merge's pick reads, keep 40%.
-The bank then synthesizes to 2,154 um2, 45.89% of its core. Synthesis
+The bank then starts placement with 2,177.5 um2, 46.00% of its core. Synthesis
 chooses the threshold of each cell by slack among LVT, RVT and SLVT before
 it upsizes.
 
