@@ -15,6 +15,7 @@ HUB_STRIP_MIN = 23
 # M5 straps and a band with a second set of them, width, spacing and offset of the top's M7 straps, in um, and
 # extra M7 straps at the banks' middles (on or off) with their gap to the other net's strap, in um
 BANK_M5_PITCH = 5.4
+BANK_M5_BAND =
 BANK_M6_STRAP = 0.288 0.096
 TOP_M5_PITCH = 5.4
 TOP_M5_BAND =

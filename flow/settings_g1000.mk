@@ -16,6 +16,9 @@ BANK_CORE = 81.162 81.270
 # the completion registers, at the dead ends of the M7 straps above their last VSS feed point (y = 120 um). That
 # band takes a second set of M5 straps, clear of the notch's inner corner, where the routing pinches.
 TOP_M5_BAND = 138 212
+# The bank's worst drop lies in a cluster of clock leaf buffers below the line buffer's southwest corner, which
+# takes a second set of M5 straps in that band.
+BANK_M5_BAND = 42 56
 # The drop at the banks' pins: the analysis draws each bank's current at the middle of its M6 pins, and the
 # regular M7 straps leave that middle 1.34 um from a VDD strap (west column) and 1.32 um from a VSS strap (the
 # mirrored bank), along pins of 0.38 ohm a square. One more strap of that net stands beside the other net's strap
