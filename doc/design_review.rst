@@ -82,7 +82,7 @@ model or flow run that covers each one.
      - high
      - With ECO 2, a normal completion held in a bank's single output register blocks a reserved tracker's completion, and the last credit is never used.
      - Each bank has separate normal and priority holding sets on a shared display; moved completions and reserved trackers' completions travel as priority, so the moved one stays ahead of the done one.
-     - run ``test=escalation`` checks moved-before-done; in B0, run ``test=stall_reserved+stall_in_flight+credit_release`` sends reserved completions past a stalled normal one in the same bank and another bank
+     - run ``test=escalation`` checks moved-before-done; in B0, run ``test=escalated_pick+stall_reserved+stall_in_flight+credit_release`` sends reserved completions past a stalled normal one in the same bank and another bank
    * - S4
      - high
      - The completion header did not say whether the line data is valid.
@@ -127,12 +127,12 @@ model or flow run that covers each one.
      - high
      - B0's worst path at 850 MHz runs from a bank's display pins through ECO 2's credit check into the completion credit count (+16.2 ps), already in SLVT cells, which scales to about -130 to -160 ps at 1.0 ns; the plan had named the error counter as the path to fix first.
      - The display path is the first class, the pick loop with ECO 1 the second and the error counter the third; each is measured at placement before any means is chosen, and a register at the merge or display logic moved into the bank is made only where a report calls for it.
-     - ``make g1000-classes`` (run record "Path classes of the 1.0 GHz grade"): every class met 1.0 ns at placement and on the final layout, the display path at +96.2 ps (+73.1 ps on the final top of the release run of 2339ad7), so no RTL change was made; run ``test=latency`` of the locked bench at 8 cycles
+     - ``make g1000-classes`` (run record "Path classes of the 1.0 GHz grade"): every class met 1.0 ns at placement and on the final layout, the display path at +78.8 ps and +57.4 ps on the layouts of commit 05f242d, so the grade has no RTL change of its own; run ``test=latency`` at 8 cycles
    * - G2
      - medium
      - The outline is held and the starting utilization at 46%, which leaves the bank's synthesis about 36 um2 of start area; upsizing or added registers push it over one of the two.
      - The bank's start area is checked at the first synthesis against 46% of its fixed core less the macros (2,159 um2 for the 850 MHz core), and synthesis takes threshold choice before upsizing.
-     - The grade's first synthesis gave 2,202 um2 (46.9%); with half the period for the bank's completion payload it gives 2,154 um2 (45.89%), held by the floorplan check (run record "Layouts of the 1.0 GHz grade")
+     - The grade's first synthesis gave 2,202 um2 (46.9%); with half the period for the bank's completion payload the mended bank starts placement with 2,177.5 um2 (46.00%), held by the floorplan check (run record "Layouts of the 1.0 GHz grade")
    * - G3
      - low
      - The top's constraints bound the ``clk``/``hclk`` crossing by a literal 1,176 ps, one period at 850 MHz only.

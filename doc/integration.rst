@@ -82,10 +82,10 @@ That gives 406 VDD and 374 VSS feed points.
 
 The 3% static drop of each rail is shared as 1.5% inside a bank and 1.5%
 on the top, measured from the M8 feed points. The chip's grid above M8
-must keep its own drop out of that budget. Each bank's own drop is 1.24%
-in its sign-off run. With these feed points the top's drop is 1.23% on
-VDD and 1.36% on VSS, both at the banks' pins, at 138.6 mW in the
-workload run (run record "Top IR drop at the banks' pins").
+must keep its own drop out of that budget. Each bank's own drop is 0.99%
+in its sign-off run. With these feed points the top's drop is 1.21% on
+VDD and 1.42% on VSS, both at the banks' pins, at 138.7 mW in the
+workload run (run record "Release 1.2").
 
 Clocks
 ------
@@ -302,8 +302,8 @@ SPEFs must agree within 0.1% on every net. The netlist is then read back
 in OpenROAD with the views at each corner in functional mode, and at SS
 in scan shift, and every warning from the SDC, the SPEF, the Liberty or
 the abstract fails the check. For revision A0 the read-back gave these
-setup and hold slacks (ps), against those of the sign-off run "Sign-off of
-revision A0 at RTL freeze" in brackets:
+setup and hold slacks (ps), against those of the sign-off in the release
+run of 05f242d in brackets (run record "Release 1.2"):
 
 .. list-table::
    :header-rows: 1
@@ -315,21 +315,20 @@ revision A0 at RTL freeze" in brackets:
      - SS hold
      - FF hold
    * - ``sag_top``
-     - 32.4 (33.4)
-     - 301.8 (296.7)
-     - 392.7 (386.9)
-     - 48.8 (49.1)
-     - 16.1 (15.6)
+     - 50.9 (52.0)
+     - 281.3 (304.3)
+     - 373.0 (390.5)
+     - 41.0 (40.1)
+     - 16.5 (15.9)
    * - ``sag_bank``
-     - 27.7 (39.1)
-     - 174.5 (175.8)
-     - 228.2 (229.0)
-     - 35.2 (34.7)
-     - 12.6 (11.8)
+     - 30.0 (41.9)
+     - 158.9 (182.0)
+     - 217.6 (235.0)
+     - 31.4 (31.5)
+     - 12.4 (12.4)
 
-The bank's SS setup is 11 ps lower in the read-back, on the same path,
-with each cell a little slower than in sign-off's own extraction and
-timing.
+The bank's SS setup is 12 ps lower in the read-back than in the
+sign-off's own extraction and timing.
 
 The read-back lists every driver without parasitics. At the top there are
 50, at every corner and in both modes, the same in A0, B0 and the grade

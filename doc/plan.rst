@@ -242,6 +242,9 @@ channels, the layers and the split of the static drop.
    * - top's M5 straps east of x = 139 um
      - 5.4 um pitch
      - two sets, 2.7 um apart
+   * - bank's M5 straps from x = 42 to 56 um of its core
+     - 5.4 um pitch
+     - two sets, 2.7 um apart
    * - setup margin of the top's repair on routed wires
      - none
      - 20 ps
@@ -318,7 +321,11 @@ the top's share at 1.0 GHz. Wider M6 straps in the bank (0.416 um) brought
 it under, but moved the bank's own worst drop over its share, and halving
 the bank's M5 pitch, which cured that, changed the bank's pins so that the
 top's route at the inner corner did not close. The grade therefore keeps
-the bank's 850 MHz grid. The analysis's current enters each of a bank's
+the bank's 850 MHz grid, but for one band of its core, x = 42 to 56 um,
+where a cluster of clock leaf buffers below the line buffer's southwest
+corner draws its current along the rails. That band takes a second set of
+M5 straps halfway between the others, far from the bank's pins. The
+analysis's current enters each of a bank's
 M6 pins at their middle, and the regular M7 straps left that middle up to
 1.34 um from a strap of one net, along pins of 0.38 ohm a square; the top
 takes one more M7 strap of that net at each middle, 0.2 um beside the
@@ -332,7 +339,7 @@ other net's strap (run record "IR drop of the 1.0 GHz grade").
      - 1.0 GHz
    * - bank M5 and M6 straps
      - 0.12 um and 0.288 um at 5.4 um
-     - as at 850 MHz
+     - as at 850 MHz, and a second set of M5 straps, 2.7 um over, from x = 42 to 56 um of the core
    * - top M5 straps
      - 0.12 um at 5.4 um
      - and a second set at 5.4 um, 2.7 um over, east of x = 139 um

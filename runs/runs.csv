@@ -112,3 +112,10 @@ release_1_1 2bfbd10 eco1,sag_top_eco1,signoff,48.8,0,14.6,0,0,,108 added
 release_1_1 2bfbd10 b0,sag_top_b0,signoff,16.2,0,15.5,0,0,,15 added
 release_1_1 2bfbd10 bank g1000,sag_bank_g1000,signoff,20.3,0,11.9,0,0,,17410
 release_1_1 2bfbd10 top g1000,sag_top_g1000,signoff,35.4,0,15.5,0,0,,19478
+port faults g1000 first route,sag_top_g1000,route,,,,,843,,
+release_1_2 05f242d bank,sag_bank,signoff,41.9,0,12.4,0,0,,17610
+release_1_2 05f242d top,sag_top,signoff,52.0,0,6.5,0,0,,19422
+release_1_2 05f242d eco1,sag_top_eco1,signoff,52.0,0,6.5,0,0,,107 added
+release_1_2 05f242d b0,sag_top_b0,signoff,29.6,0,6.5,0,0,,20 added
+release_1_2 05f242d bank g1000,sag_bank_g1000,signoff,28.3,0,12.2,0,0,,17737
+release_1_2 05f242d top g1000,sag_top_g1000,signoff,22.1,0,10.8,0,0,,19984
