@@ -363,20 +363,20 @@ The 1.0 GHz bin is revision B0's function laid out anew at both levels
      - 1.176 ns
      - 1.000 ns
    * - power in the workload run, at TT, banks included
-     - 138.6 mW
-     - 162.5 mW
+     - 138.7 mW
+     - 162.9 mW
    * - supply current at 0.70 V
      - 198 mA
-     - 232 mA
+     - 233 mA
    * - static drop of the top, VDD and VSS
-     - 1.23%, 1.36%
-     - 0.93%, 1.03%
-   * - static drop in a bank
-     - 1.24%
-     - 1.01%, 0.97%
+     - 1.21%, 1.42%
+     - 1.22%, 1.03%
+   * - static drop in a bank, VDD and VSS
+     - 0.99%, 0.56%
+     - 0.85%, 0.66%
    * - ``clk`` arrival at the top's registers, SS and FF (ps), from ``make clock-report-a0`` and ``-g1000``
-     - 287.7 to 356.7, 167.9 to 213.3
-     - 257.2 to 321.6, 149.9 to 187.3
+     - 263.5 to 332.3, 155.2 to 197.6
+     - 252.4 to 323.9, 149.8 to 191.3
 
 The outline, the notch, every pin with its layer and place, the pin orders
 held by the directory and mesh owners, the chip's M8 straps on their
@@ -384,8 +384,8 @@ held by the directory and mesh owners, the chip's M8 straps on their
 budgets in picoseconds, the uncertainties, the resets, the credits and
 the register map are those of revision B0. The chip's clock tree must
 bring ``clk`` early by the grade's own tree path, as above. The power and
-drop figures are those of the release run of 2339ad7 (run record
-"Release 1.1"), on the specification's memory powers and a workload
+drop figures are those of the release runs of 05f242d and fa4b37e (run
+record "Release 1.2"), on the specification's memory powers and a workload
 without cell delays, so they are estimates. The top's grid has a second
 set of M5 straps under the notch, east of x = 139 um, inside the outline,
 and one more M7 strap at the middle of each bank column's supply pins (VDD

@@ -299,3 +299,15 @@ clone of commit 2bfbd10 (run record "Release 1.1", section "Repeat at
 commit 2bfbd10"). The grade's two runs stopped again at line 268, the
 simulator's C++ for the grade's bench held the bitwise OR and B0's the
 short circuit, and both rows matched. The rows stay.
+
+Null test in its own if
+-----------------------
+
+Once the testbench became the project's own, the reference model tested
+the handle in an if of its own at line 268 and at the same pattern in its
+RSP path (commit fa89ee7), so no build can dereference it, whatever it
+makes of ``||``, and the two 'tool:' rows were removed. In the release run
+of commit 05f242d and the rerun at fa4b37e (run record "Release 1.2") all
+twelve bench runs of ``sag_top_g1000`` passed in the sign-off's simulator,
+and ``make signoff`` no longer runs the grade's bench in the project's
+simulator.

@@ -88,10 +88,13 @@ the regular VDD strap, because the wider bank put the bank's middle
 0.555 um from that strap. The rule now adds a strap only where it comes
 nearer the middle than the regular one. The mesh pins, which the pin
 placer sets from the placement, took a new order along the south edge, so
-the pin-order tables were written again from the new A0 top.
+the pin-order tables were written again from the new A0 top. In the
+release run the grade's bank then missed its drop share at a cluster of
+clock leaf buffers below the line buffer (1.79% on VDD), and a band of
+extra M5 straps there brought it to 0.85% (run record "Release 1.2").
 
 Figures of the release runs of commit 2339ad7 (release 1.1) and of
-commit 05f242d (run record "Release 1.2"):
+commits 05f242d and fa4b37e (the grade's, run record "Release 1.2"):
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,12 @@ commit 05f242d (run record "Release 1.2"):
    * - setup at SS: bank, A0 top, B0 top
      - +39.1, +48.8, +16.2 ps
      - +41.9, +52.0, +29.6 ps
+   * - setup at SS: grade bank, grade top
+     - +20.3, +35.4 ps
+     - +25.3, +32.9 ps
+   * - grade bank's VDD drop
+     - 1.01%
+     - 0.85% (1.79% at 05f242d, before the M5 band)
    * - cells added by ECO 1 and ECO 2
      - 108, 15
      - 107, 20

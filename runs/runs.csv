@@ -119,3 +119,5 @@ release_1_2 05f242d eco1,sag_top_eco1,signoff,52.0,0,6.5,0,0,,107 added
 release_1_2 05f242d b0,sag_top_b0,signoff,29.6,0,6.5,0,0,,20 added
 release_1_2 05f242d bank g1000,sag_bank_g1000,signoff,28.3,0,12.2,0,0,,17737
 release_1_2 05f242d top g1000,sag_top_g1000,signoff,22.1,0,10.8,0,0,,19984
+release_1_2 fa4b37e bank g1000,sag_bank_g1000,signoff,25.3,0,14.4,0,0,,17757
+release_1_2 fa4b37e top g1000,sag_top_g1000,signoff,32.9,0,13.1,0,0,,19473
