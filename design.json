@@ -70,7 +70,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=full_occupancy",
-      "+test=cpl_credit_lock+reissue_header+throughput"
+      "+test=cpl_credit_lock+reissue_header+throughput+allocation_stream"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

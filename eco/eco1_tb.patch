@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=full_occupancy",
--      "+test=cpl_credit_lock+reissue_header+throughput"
-+      "+test=cpl_credit_lock+reissue_header+throughput",
+-      "+test=cpl_credit_lock+reissue_header+throughput+allocation_stream"
++      "+test=cpl_credit_lock+reissue_header+throughput+allocation_stream",
 +      "+test=escalated_pick"
      ],
      "seconds": 10,
@@ -30,7 +30,7 @@ diff -ruN a/tb/sag_ref_model.sv b/tb/sag_ref_model.sv
  
      function new(int serial);
        this.serial = serial;
-@@ -353,6 +354,7 @@
+@@ -357,6 +358,7 @@
        r.nacked[core] = 0;
        if (r.reissues == 0)
          r.first_snp_cycle = cycle;
@@ -41,7 +41,7 @@ diff -ruN a/tb/sag_ref_model.sv b/tb/sag_ref_model.sv
 diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
 --- a/tb/sag_tb.sv
 +++ b/tb/sag_tb.sv
-@@ -2872,6 +2872,119 @@
+@@ -3007,6 +3007,119 @@
      check_counters("throughput", 1);
    endtask
  
@@ -161,7 +161,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    // the knobs of the mesh, core and directory models, as every test finds them
    function automatic void bench_defaults();
      rsp_ready_delay = 0;
-@@ -2959,6 +3072,7 @@
+@@ -3096,6 +3209,7 @@
          "cpl_credit_lock": test_cpl_credit_lock();
          "reissue_header": test_reissue_header();
          "throughput": test_throughput();

@@ -4,7 +4,7 @@ diff -ruN a/design.json b/design.json
 @@ -72,7 +72,7 @@
        "+test=random +seed=2",
        "+test=full_occupancy",
-       "+test=cpl_credit_lock+reissue_header+throughput",
+       "+test=cpl_credit_lock+reissue_header+throughput+allocation_stream",
 -      "+test=escalated_pick"
 +      "+test=escalated_pick+stall_reserved+stall_in_flight+credit_release"
      ],
@@ -43,7 +43,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    int cpl_rx_delay;
    int cpl_rx_wait = 0;
    bit cpl_rx_on = 0;
-@@ -928,9 +929,11 @@
+@@ -946,9 +947,11 @@
          cpl_credit_d <= 1;
          cpl_initial_left--;
        end
@@ -56,7 +56,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        end
      end
    endtask
-@@ -1725,9 +1728,9 @@
+@@ -1743,9 +1746,9 @@
      int bound;
      int moves;
  
@@ -68,7 +68,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      cpl_return_min = 3;
      cpl_return_max = 6;
      @(posedge clk);
-@@ -1981,7 +1984,7 @@
+@@ -1999,7 +2002,7 @@
        snp_rx_delay = (i * 3) % 11;
        cpl_rx_delay = 10 - i;
        snp_depth = 2 + i % 3;
@@ -77,7 +77,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        @(posedge clk);
        #(0.1 + 0.05 * i);
        core_reset(8 * clk_period);
-@@ -2023,7 +2026,7 @@
+@@ -2041,7 +2044,7 @@
        snp_hold = 0;
        wait_idle(2000, "SNP credits after reset");
  
@@ -86,7 +86,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        cpl_hold = 1;
        seen0 = cpl_beat0_seen;
        t0 = cyc + 10;
-@@ -2033,8 +2036,9 @@
+@@ -2051,8 +2054,9 @@
          send(r);
        end
        clocks(80);
@@ -98,7 +98,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
        cpl_hold = 0;
        wait_idle(2000, "completion credits after reset");
      end
-@@ -2516,7 +2520,7 @@
+@@ -2534,7 +2538,7 @@
      threshold = thresholds[threshold % 4];
      backoff = range(0, 40);
      snp_depth = range(1, 15);
@@ -107,7 +107,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      snp_return_min = 1;
      snp_return_max = range(1, 10);
      cpl_return_min = 1;
-@@ -2720,7 +2724,7 @@
+@@ -2738,7 +2742,7 @@
      int planned;
      bit stalled;
      bit seen [int];
@@ -116,7 +116,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      cpl_return_min = 1;
      cpl_return_max = 1;
      beat_min = 0;
-@@ -3017,6 +3021,213 @@
+@@ -3120,6 +3124,213 @@
      check_counters("escalated pick", 1);
    endtask
  
@@ -330,7 +330,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
    // the knobs of the mesh, core and directory models, as every test finds them
    function automatic void bench_defaults();
      rsp_ready_delay = 0;
-@@ -3042,6 +3253,7 @@
+@@ -3145,6 +3356,7 @@
      cpl_return_min = 1;
      cpl_return_max = 3;
      cpl_hold = 0;
@@ -338,7 +338,7 @@ diff -ruN a/tb/sag_tb.sv b/tb/sag_tb.sv
      cpl_rx_delay = 0;
      strict_groups = 0;
      pick_gap = 0;
-@@ -3105,6 +3317,9 @@
+@@ -3210,6 +3422,9 @@
          "reissue_header": test_reissue_header();
          "throughput": test_throughput();
          "escalated_pick": test_escalated_pick();

@@ -303,6 +303,7 @@ module sag_tb;
   bit random_on;
   int random_rate;
   int random_big_left;
+  bit stream_on;
 
   // statistics
   longint rsp_sent = 0;
@@ -669,6 +670,21 @@ module sag_tb;
       send(r);
   endfunction
 
+  // an allocation in every cycle, each to a free normal tracker with a count of 0 or 1
+  function automatic void stream_step();
+    sag_request r;
+    int bank;
+    while (alloc_r_q.size() < 2) begin
+      bank = open_bank();
+      if (bank < 0)
+        return;
+      r = make_request(bank, range(0, 1));
+      if (r == null)
+        return;
+      send(r);
+    end
+  endfunction
+
   // mesh and directory models, reset together with the block
   task automatic env_reset();
     rsp_valid_d <= 0;
@@ -816,6 +832,8 @@ module sag_tb;
       workload_step();
     if (random_on)
       random_step();
+    if (stream_on)
+      stream_step();
 
     // RSP sender
     pick = -1;
@@ -2856,6 +2874,91 @@ module sag_tb;
     check_counters("reissue header", 1);
   endtask
 
+  // The latency from a NACK to its reissue, and to the moved completion, is first measured with no allocation
+  // offered. Allocations in every cycle may add at most this many cycles to it.
+  localparam int STREAM_MARGIN = 4;
+
+  // two requests in different banks, each NACKed once, reissued in place at THRESHOLD 255 and moved at THRESHOLD 0,
+  // alone and then while the directory allocates in every cycle for 3000 cycles after the first NACK; the second
+  // NACK comes after the first request's reissue, move and header copy are over
+  task automatic test_allocation_stream();
+    sag_request x [2];
+    int thresholds [2];
+    int backoffs [2];
+    int banks [2][2];
+    int cores [2][2];
+    int reissue [2][2];
+    int moved [2][2];
+    int t0;
+    int start;
+    longint taken0;
+    thresholds = '{255, 0};
+    backoffs = '{3, 0};
+    banks = '{'{2, 3}, '{0, 1}};
+    cores = '{'{67, 90}, '{5, 20}};
+    reply_min = 1;
+    reply_max = 3;
+    model.strict_moves = 1;
+    for (int i = 0; i < 2; i++) begin
+      write_setting(CSR_THRESHOLD, thresholds[i]);
+      write_setting(CSR_BACKOFF, backoffs[i]);
+      for (int streaming = 0; streaming < 2; streaming++) begin
+        if (streaming) begin
+          stream_on = 1;
+          clocks(100);
+        end
+        t0 = cyc;
+        for (int k = 0; k < 2; k++) begin
+          x[k] = make_request_on(banks[i][k], '{cores[i][k]});
+          x[k].script[cores[i][k]].push_back(REPLY_NACK);
+          x[k].script[cores[i][k]].push_back(REPLY_ACK);
+          x[k].reply_at[cores[i][k]] = t0 + 10 + 40 * k;
+          x[k].reissue_delay = 2;
+          send(x[k]);
+        end
+        while (x[0].first_nack_cycle < 0 && cyc - t0 < 200)
+          @(posedge clk);
+        if (x[0].first_nack_cycle < 0)
+          fail($sformatf("%s: no NACK on the pins within 200 cycles", x[0].name()));
+
+        // the stream goes on whatever the block sends meanwhile
+        if (streaming) begin
+          start = cyc;
+          taken0 = allocs_taken;
+          clocks(3000);
+          if (allocs_taken - taken0 != longint'(cyc - start))
+            fail($sformatf("%0d allocations in the %0d cycles after the NACK of %s", allocs_taken - taken0,
+                           cyc - start, x[0].name()));
+          stream_on = 0;
+        end
+        for (int k = 0; k < 2; k++) begin
+          wait_done(x[k], 2000, "allocation stream");
+          reissue[streaming][k] = (x[k].first_snp_cycle < 0 ? cyc : x[k].first_snp_cycle) - x[k].first_nack_cycle;
+          moved[streaming][k] = (x[k].moved_cpl_cycle < 0 ? cyc : x[k].moved_cpl_cycle) - x[k].first_nack_cycle;
+          if (thresholds[i] == 0 && !x[k].moved_cpl_seen)
+            fail($sformatf("%s NACKed at THRESHOLD 0 was not moved", x[k].name()));
+        end
+        wait_idle(3000, "allocation stream");
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        $display("allocation stream: THRESHOLD %0d, BACKOFF %0d, bank %0d, NACK to reissue %0d cycles alone and %0d in the stream%s",
+                 thresholds[i], backoffs[i], banks[i][k], reissue[0][k], reissue[1][k], thresholds[i] == 0 ?
+                 $sformatf(", NACK to moved completion %0d and %0d", moved[0][k], moved[1][k]) : "");
+        if (reissue[1][k] > reissue[0][k] + STREAM_MARGIN)
+          fail($sformatf("%s reissued %0d cycles after its NACK while the directory allocates in every cycle, the limit is %0d",
+                         x[k].name(), reissue[1][k], reissue[0][k] + STREAM_MARGIN));
+        if (thresholds[i] == 0 && moved[1][k] > moved[0][k] + STREAM_MARGIN)
+          fail($sformatf("moved completion of %s %0d cycles after its NACK while the directory allocates in every cycle, the limit is %0d",
+                         x[k].name(), moved[1][k], moved[0][k] + STREAM_MARGIN));
+      end
+    end
+    model.strict_moves = 0;
+    write_setting(CSR_THRESHOLD, 4);
+    write_setting(CSR_BACKOFF, 16);
+    check_counters("allocation stream", 1);
+  endtask
+
   // sustained load with short, varied answers and mesh credit loops, and banks chosen at random
   task automatic test_throughput();
     int warm;
@@ -2941,6 +3044,7 @@ module sag_tb;
     random_on = 0;
     random_rate = 30;
     random_big_left = 0;
+    stream_on = 0;
     test_mode = 0;
     model.strict_moves = 0;
   endfunction
@@ -2988,6 +3092,7 @@ module sag_tb;
         "registers": test_registers();
         "random": test_random();
         "full_occupancy": test_full_occupancy();
+        "allocation_stream": test_allocation_stream();
         "cpl_credit_lock": test_cpl_credit_lock();
         "reissue_header": test_reissue_header();
         "throughput": test_throughput();
