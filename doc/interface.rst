@@ -421,7 +421,8 @@ cycle as SNP credits allow. The clear is written before the first of these
 flits is sent. A NACK that arrives after the read, including one in the
 cycle of the read, sets its bit and the retry mark again, so the tracker is
 offered to the queue again and the NACK is reissued by a later pick. A pick
-that reads an empty row sends nothing.
+that reads an empty row sends nothing. Neither a reissue nor a moved
+completion waits for a cycle without an allocation.
 
 Escalation
 ~~~~~~~~~~

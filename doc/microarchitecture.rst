@@ -179,18 +179,23 @@ incremented by every ``sent_valid``. A reply is sent only after the clear
 has been written, so no reissued flit can leave before it. ``marked`` is
 cleared in the read cycle and set again by a NACK in that cycle or later.
 
-The top writes the normal tracker's header to the reserved tracker's word
+The top writes the normal tracker's header to the reserved tracker's row
 of the header store after a ``REPLY_MOVE``, and reissues the copied bits
-with the reserved ID. The header store's port serves allocation writes
-first, then that copy, then the reissue's read, so the read of a picked
-tracker's header can wait through a run of allocations. The bank therefore
-starts no moved completion while ``pick_reading`` is high. A moved
-completion frees the normal tracker to the directory, and a new allocation
-of that tracker would otherwise overwrite the header before it is read.
+with the reserved ID. The bank starts no moved completion while
+``pick_reading`` is high, from the pick until the reissue's header read is
+granted. A moved completion frees the normal tracker to the directory, and
+a new allocation of that tracker would otherwise overwrite the header
+before it is read.
 
-A header store word holds header bits 31:0, the tag and the count in the
-low 128x64 macro and header bits 60:32 in the high one, so every reissue
-reads both macros.
+Each of the two 128x64 macros of the header store has a row for every
+tracker ID, and each allocation writes the header (61 bits) into one of
+them. A register bit per tracker ID (``location``) records which macro
+holds the newest header. In a cycle with a reissue read, the allocation is
+written into the macro that the read leaves free. A copy is written into
+the high macro and the allocation of that cycle into the low one. The
+reissue never reads and copies in the same cycle, so every request is
+granted in the cycle it is made, and no reissue, copy or moved completion
+waits for a cycle without an allocation.
 
 NACK mask write port
 ~~~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ counts are kept in the run records.
      - ``fakeram7_128x64``
      -
      - 2
-     - one 128-bit word per tracker ID
+     - one row per tracker ID in each macro, the newest header in one of them
 
 The four banks hold 16 macros and the top 2, 18 in all.
 

@@ -17,7 +17,7 @@ module sag_alloc
 
   output logic                       store_write,
   output logic [TRACKER_W-1:0]       store_address,
-  output logic [HEADER_W+TAG_W+COUNT_W-1:0] store_word,
+  output logic [HEADER_W-1:0]        store_header,
 
   input  logic                       release_valid,
   input  logic [TRACKER_W-1:0]       release_tracker
@@ -81,7 +81,7 @@ module sag_alloc
 
   assign store_write   = port_valid && port_normal && !port_busy;
   assign store_address = port_tracker;
-  assign store_word    = {port_req[14:7], port_req[26:15], port_req[87:27]};
+  assign store_header  = port_req[87:27];
 
   // busy trackers
   always_ff @(posedge clk) begin

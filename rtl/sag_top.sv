@@ -105,7 +105,7 @@ module sag_top
 
   logic                                  store_write;
   logic [TRACKER_W-1:0]                  store_address;
-  logic [HEADER_W+TAG_W+COUNT_W-1:0]     store_word;
+  logic [HEADER_W-1:0]                   store_header;
   logic                                  copy_request;
   logic [TRACKER_W-1:0]                  copy_address;
   logic                                  copy_grant;
@@ -180,16 +180,17 @@ module sag_top
     .bank_alloc_tag     (bank_alloc_tag),
     .store_write        (store_write),
     .store_address      (store_address),
-    .store_word         (store_word),
+    .store_header       (store_header),
     .release_valid      (release_valid),
     .release_tracker    (release_tracker)
   );
 
   sag_header_store u_header_store (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .write_valid   (store_write),
     .write_address (store_address),
-    .write_word    (store_word),
+    .write_header  (store_header),
     .copy_request  (copy_request),
     .copy_address  (copy_address),
     .copy_grant    (copy_grant),
