@@ -48,7 +48,7 @@ FLOORPLAN_SCRIPTS_sag_top = flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_sa
 IMAGE_RESOLUTION_sag_top = 0.25
 BLACKBOXES_sag_top = sag_bank
 UPSTREAM_sag_top = $(BANK_VIEWS)/sag_bank.lef $(BANK_VIEWS)/sag_bank_slow.lib $(BANK_VIEWS)/sag_bank_fast.lib
-PIN_SOURCE_sag_top = $(TOP_PIN_SOURCE)
+PIN_SOURCE_sag_top = $(TOP_PIN_SOURCE) $(MESH_PIN_ORDER)
 
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
 KLAYOUT = klayout
@@ -60,7 +60,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE UTILIZATION BANK_CORE BANK_M5_PITCH BANK_M5_BAND BANK_M6_STRAP TOP_M5_PITCH \
 	TOP_M5_BAND TOP_M7_STRAP TOP_M7_BANK_STRAPS TOP_M7_BANK_GAP CORE_MARGIN MACRO_HALO MACRO_CHANNEL \
 	CHANNEL_WIDTH HUB_STRIP_MIN PLACE_DENSITY MACRO_PIN_KEEPOUT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-	CTS_LEAF_BUFFER CTS_TOOL_ARGS HOLD_MARGIN FILL_CELLS LAYOUT_SETUP GDS_ALLOW_EMPTY
+	CTS_LEAF_BUFFER CTS_TOOL_ARGS HOLD_MARGIN FILL_CELLS LAYOUT_SETUP GDS_ALLOW_EMPTY MESH_PIN_ORDER
 
 # settings that the constraints read, which a speed grade sets
 SDC_SETTINGS = $(CLK_PERIOD_PS) $(PAYLOAD_OUTSIDE_PCT)
@@ -186,8 +186,9 @@ $(BUILD)/$(1)/final/classes.rpt: $(BUILD)/$(1)/final/final.odb flow/path_classes
 # clock tree, global route, detailed route, repair on the routed wires and finishing, each from the database of
 # the stage before
 $(call layout_stage,$(1),cts,place,flow/cts.tcl,$(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
-	$(CTS_LEAF_BUFFER) $($(1)_CTS_LATE_MACRO_PINS) $(CTS_TOOL_ARGS) $(HOLD_MARGIN) $(DONT_USE))
-$(call layout_stage,$(1),grt,cts,flow/grt.tcl,$(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
+	$(CTS_LEAF_BUFFER) $($(1)_CTS_LATE_MACRO_PINS) $(CTS_TOOL_ARGS) $(HOLD_MARGIN) $($(1)_SETUP_MARGIN) $(DONT_USE))
+$(call layout_stage,$(1),grt,cts,flow/grt.tcl,$(CTS_WIRE_LAYER) $(HOLD_MARGIN) $($(1)_SETUP_MARGIN) $(DONT_USE) \
+	$($(1)_ROUTING_LAYERS))
 $(call layout_stage,$(1),route,grt,flow/route.tcl,$($(1)_ROUTING_LAYERS))
 $(call layout_stage,$(1),fix,route,flow/fix.tcl,$(HOLD_MARGIN) $($(1)_SETUP_MARGIN) $(DONT_USE) $($(1)_ROUTING_LAYERS))
 $(call layout_stage,$(1),final,fix,flow/final.tcl,$(FILL_CELLS))

@@ -133,8 +133,12 @@ estimate_parasitics -placement
 source flow/constraints.tcl
 
 # setup at the slow corner and hold at the fast one
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# A level's setup margin (SETUP_MARGIN, ps) holds in hold repair too, so that hold buffers go on branches that
+# keep it and stay off the paths that ECO logic may lengthen.
+set setup_margin {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} { set setup_margin [list -setup_margin $::env(SETUP_MARGIN)] }
+repair_timing -setup -skip_pin_swap {*}$setup_margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

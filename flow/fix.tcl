@@ -20,20 +20,21 @@ repair_design
 # Hold is repaired in the functional mode, then in scan shift, which times the reset pins as inputs, with removal
 # checks at the reset synchronizers. The functional mode's hold exceptions on inputs are taken back before scan
 # shift is read, and the functional constraints are read again for the rest.
+# A level may ask for setup margin (SETUP_MARGIN, ps), where sign-off's extraction reads its paths a little slower
+# or ECO logic will lengthen them. Hold repair keeps it too.
+set setup_margin {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} { set setup_margin [list -setup_margin $::env(SETUP_MARGIN)] }
 set ::env(SIGNOFF_MODE) func
 source flow/constraints.tcl
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 unset_path_exceptions -hold -from [all_inputs]
 set ::env(SIGNOFF_MODE) shift
 source flow/constraints.tcl
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 set ::env(SIGNOFF_MODE) func
 source flow/constraints.tcl
 
-# Hold repair sizes cells where it reads setup slack, and scan shift reads plenty, so setup is repaired last. A
-# level may ask for setup margin (SETUP_MARGIN, ps), where sign-off's extraction reads its paths a little slower.
-set setup_margin {}
-if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} { set setup_margin [list -setup_margin $::env(SETUP_MARGIN)] }
+# Hold repair sizes cells where it reads setup slack, and scan shift reads plenty, so setup is repaired last.
 repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 detailed_placement
 check_placement -verbose

@@ -19,8 +19,10 @@ source flow/constraints.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design
 source flow/constraints.tcl
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set setup_margin {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} { set setup_margin [list -setup_margin $::env(SETUP_MARGIN)] }
+repair_timing -setup -skip_pin_swap {*}$setup_margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 detailed_placement
 check_placement -verbose
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose

@@ -28,10 +28,37 @@ set hub_east [expr {[$corner_bank xMin] / double($dbu)}]
 set channel_south [expr {[[lindex $column 0] yMax] / double($dbu)}]
 set channel_north [expr {[[lindex $column 1] yMin] / double($dbu)}]
 
-# mesh on the south edge of the hub
-# The pins keep 1 um from the banks' edges, so that their wires keep the wide-metal spacing to the banks' obstructions.
-set_io_pin_constraint -pin_names [get_ports {rsp_* dat_* snp_*}] \
-    -region bottom:[expr {$hub_west + 1}]-[expr {$hub_east - 1}]
+# mesh on the south edge of the hub, in the mesh owner's order
+# Each pin takes the layer and position of its row in MESH_PIN_ORDER, with the shape that the pin placer gives that
+# layer (its width, and the least length that its minimum area allows), and is fixed there. The pins keep 1 um from
+# the banks' edges, so that their wires keep the wide-metal spacing to the banks' obstructions.
+set mesh_ports [lsort [lmap port [get_ports {rsp_* dat_* snp_*}] { get_full_name $port }]]
+set table [open $::env(MESH_PIN_ORDER)]
+set rows [lsearch -all -inline -regexp [split [read $table] "\n"] {^[^#,]+,(input|output),}]
+close $table
+set mesh_placed {}
+foreach row $rows {
+    lassign [split $row ,] name direction edge layer position
+    if {$edge ne "south" || [lsearch -exact -sorted $mesh_ports $name] < 0} {
+        error "pins: $name of $::env(MESH_PIN_ORDER) is no mesh port on the south edge"
+    }
+    if {$position < $hub_west + 1 || $position > $hub_east - 1} {
+        error "pins: $name at $position um of $::env(MESH_PIN_ORDER) is outside the hub"
+    }
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set thickness [$tech_layer getWidth]
+    set length [expr {int(ceil([$tech_layer getArea] / double($thickness)))}]
+    set x [expr {round($position * $dbu)}]
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer [expr {$x - $thickness / 2}] 0 [expr {$x + $thickness / 2}] $length
+    $bpin setPlacementStatus LOCKED
+    lappend mesh_placed $name
+}
+if {[lsort -unique $mesh_placed] ne $mesh_ports} {
+    error "pins: $::env(MESH_PIN_ORDER) places [llength [lsort -unique $mesh_placed]] of [llength $mesh_ports] mesh ports"
+}
 
 # completion on the notch's south edge, allocation on its west edge near the inner corner
 # The pin placer keeps to the outer edges, so these are placed one by one in bus order, alternating between two

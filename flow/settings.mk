@@ -10,6 +10,10 @@ MACRO_PIN_KEEPOUT = 4
 CHANNEL_WIDTH = 12
 HUB_STRIP_MIN = 23
 
+# pins
+# The top's mesh pins keep the order that the mesh owner holds.
+MESH_PIN_ORDER = doc/pin_order_mesh.csv
+
 # power grid
 # pitch of the bank's M5 straps, width and spacing of its M6 straps, which are its supply pins, pitch of the top's
 # M5 straps and a band with a second set of them, width, spacing and offset of the top's M7 straps, in um, and
@@ -46,6 +50,9 @@ sag_top_CTS_LATE_MACRO_PINS = fakeram7_128x64/clk
 # timing repair
 # The hold margin covers the 4 to 6 ps by which flat timing reads hold inside a bank worse than the bank alone.
 HOLD_MARGIN = 10
+# The routed A0 top keeps 60 ps of setup slack where it can, so that ECO 2's cells fit into the completion merge's
+# paths from the banks, which close with the least slack at the top.
+sag_top_SETUP_MARGIN = 60
 
 # finishing
 # Each threshold flavour has its own implant, and its rows take fillers of the same flavour.
