@@ -127,7 +127,7 @@ model or flow run that covers each one.
      - high
      - B0's worst path at 850 MHz runs from a bank's display pins through ECO 2's credit check into the completion credit count (+16.2 ps), already in SLVT cells, which scales to about -130 to -160 ps at 1.0 ns; the plan had named the error counter as the path to fix first.
      - The display path is the first class, the pick loop with ECO 1 the second and the error counter the third; each is measured at placement before any means is chosen, and a register at the merge or display logic moved into the bank is made only where a report calls for it.
-     - ``make g1000-classes`` (run record "Path classes of the 1.0 GHz grade"): every class met 1.0 ns at placement and on the final layout, the display path at +92.1 ps and +57.7 ps on the layouts of commit fa4b37e, so the grade has no RTL change of its own; run ``test=latency`` at 8 cycles
+     - ``make g1000-classes`` (run record "Path classes of the 1.0 GHz grade"): every class met 1.0 ns at placement and on the final layout, the display path at +82.2 ps and +90.5 ps on the layouts of commit aedc902, so the grade has no RTL change of its own; run ``test=latency`` at 8 cycles
    * - G2
      - medium
      - The outline is held and the starting utilization at 46%, which leaves the bank's synthesis about 36 um2 of start area; upsizing or added registers push it over one of the two.

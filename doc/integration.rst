@@ -44,13 +44,15 @@ The pins on the notch edges stop 0.1 um short of the edge and are
 The abstract leaves a slot of each pin's width through its obstruction for
 this. Pins on the outer edges touch the edge.
 
-The order of the directory's and the mesh's pins is given in two tables
-that ``make pin-order`` writes from the final layout of revision A0:
+The order of the directory's and the mesh's pins is given in two tables,
 ``doc/pin_order_directory.csv`` and ``doc/pin_order_mesh.csv``. Each row
 gives the pin, its direction, edge and layer, the position of its centre
 along the edge (x on the south and notch south edges, y on the notch west
-edge) and its order
-along that edge, counted from 1 west to east or south to north. The pins
+edge) and its order along that edge, counted from 1 west to east or south
+to north. The layout of revision A0 places every mesh pin from its row of
+the mesh table, and the directory's pins in bus order along the notch
+edges, and ``make pin-order`` writes both tables from the final A0 layout.
+The pins
 of revision B0 must be the same: ``make pin-order-check-b0`` writes the
 tables again from the B0 layout and fails on any pin whose edge, layer,
 position or order differs.
@@ -84,8 +86,8 @@ The 3% static drop of each rail is shared as 1.5% inside a bank and 1.5%
 on the top, measured from the M8 feed points. The chip's grid above M8
 must keep its own drop out of that budget. Each bank's own drop is 0.99%
 in its sign-off run. With these feed points the top's drop is 1.21% on
-VDD and 1.42% on VSS, both at the banks' pins, at 138.7 mW in the
-workload run (run record "Release 1.2").
+VDD and 1.42% on VSS, both at the banks' pins, at 139.5 mW in the
+workload run (run record "Release 1.3").
 
 Clocks
 ------
@@ -303,7 +305,7 @@ in OpenROAD with the views at each corner in functional mode, and at SS
 in scan shift, and every warning from the SDC, the SPEF, the Liberty or
 the abstract fails the check. For revision A0 the read-back gave these
 setup and hold slacks (ps), against those of the sign-off in the release
-run of 05f242d in brackets (run record "Release 1.2"):
+run of aedc902 in brackets (run record "Release 1.3"):
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +317,11 @@ run of 05f242d in brackets (run record "Release 1.2"):
      - SS hold
      - FF hold
    * - ``sag_top``
-     - 50.9 (52.0)
-     - 281.3 (304.3)
-     - 373.0 (390.5)
-     - 41.0 (40.1)
-     - 16.5 (15.9)
+     - 63.9 (64.7)
+     - 266.2 (290.9)
+     - 342.3 (364.3)
+     - 46.7 (46.2)
+     - 16.4 (16.6)
    * - ``sag_bank``
      - 30.0 (41.9)
      - 158.9 (182.0)
@@ -331,14 +333,13 @@ The bank's SS setup is 12 ps lower in the read-back than in the
 sign-off's own extraction and timing.
 
 The read-back lists every driver without parasitics. At the top there are
-50, at every corner and in both modes, the same in A0, B0 and the grade
+9, at every corner and in both modes, the same in A0, B0 and the grade
 but for the adders' cell names. Each drives a net with no load and no
-port, which is never routed and so has no wire to extract. Forty-seven
-are read outputs of the header store that nothing reads (``rd_out[52]``
-to ``rd_out[63]`` of ``u_header_store.u_ram_low.u_macro`` and
-``rd_out[29]`` to ``rd_out[63]`` of ``u_header_store.u_ram_high.u_macro``),
-since the stored word is 81 bits wide and the two 128x64 macros hold 128.
-The other three are the unused carry outputs (CON) of full adders. The
+port, which is never routed and so has no wire to extract. Six are read
+outputs of the header store that nothing reads (``rd_out[61]`` to
+``rd_out[63]`` of both macros), since the header is 61 bits wide and each
+macro row 64. The other three are the unused carry outputs (CON) of full
+adders. The
 bank lists 42 of the same kind, the unread outputs ``rdata_out[36]`` to
 ``rdata_out[45]`` of the third mask register file, which holds only 36 of
 the 128 mask bits, and 32 unused full-adder carries. Every other net is
@@ -363,20 +364,20 @@ The 1.0 GHz bin is revision B0's function laid out anew at both levels
      - 1.176 ns
      - 1.000 ns
    * - power in the workload run, at TT, banks included
-     - 138.7 mW
-     - 162.9 mW
+     - 139.5 mW
+     - 163.6 mW
    * - supply current at 0.70 V
-     - 198 mA
-     - 233 mA
+     - 199 mA
+     - 234 mA
    * - static drop of the top, VDD and VSS
      - 1.21%, 1.42%
-     - 1.22%, 1.03%
+     - 1.22%, 1.20%
    * - static drop in a bank, VDD and VSS
      - 0.99%, 0.56%
      - 0.85%, 0.66%
    * - ``clk`` arrival at the top's registers, SS and FF (ps), from ``make clock-report-a0`` and ``-g1000``
-     - 263.5 to 332.3, 155.2 to 197.6
-     - 252.4 to 323.9, 149.8 to 191.3
+     - 280.4 to 347.1, 169.2 to 212.7
+     - 284.8 to 361.3, 171.1 to 220.5
 
 The outline, the notch, every pin with its layer and place, the pin orders
 held by the directory and mesh owners, the chip's M8 straps on their
@@ -384,8 +385,8 @@ held by the directory and mesh owners, the chip's M8 straps on their
 budgets in picoseconds, the uncertainties, the resets, the credits and
 the register map are those of revision B0. The chip's clock tree must
 bring ``clk`` early by the grade's own tree path, as above. The power and
-drop figures are those of the release runs of 05f242d and fa4b37e (run
-record "Release 1.2"), on the specification's memory powers and a workload
+drop figures are those of the release run of aedc902 (run
+record "Release 1.3"), on the specification's memory powers and a workload
 without cell delays, so they are estimates. The top's grid has a second
 set of M5 straps under the notch, east of x = 139 um, inside the outline,
 and one more M7 strap at the middle of each bank column's supply pins (VDD

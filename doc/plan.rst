@@ -294,12 +294,11 @@ and SLVT ones at the ends of the latest paths. SLVT stays far below its
 
 The sign-off power check, at TT, puts the leakage of a bank's cells at
 0.023 mW at 1.0 GHz against 0.006 mW at 850 MHz, 0.018 mW of it in SLVT
-cells, and that of the top's own cells at 0.015 mW against 0.017 mW in
-A0's top, whose repair took more SLVT cells (0.012 mW against the grade's
-0.009 mW). The memories' 0.516 mW per bank and 0.258 mW at the top are the
+cells, and that of the top's own cells at 0.024 mW against 0.017 mW in
+A0's top, 0.019 mW and 0.012 mW of it in SLVT cells. The memories' 0.516 mW per bank and 0.258 mW at the top are the
 same, so the grade's thresholds add about 3% to a bank's leakage
-(``flow/leakage.py`` on the sign-off runs' power tables of the release runs
-of 05f242d and fa4b37e, run record "Release 1.2").
+(``flow/leakage.py`` on the sign-off runs' power tables of the release run
+of aedc902, run record "Release 1.3").
 
 Power and clock
 ~~~~~~~~~~~~~~~

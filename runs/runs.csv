@@ -121,3 +121,9 @@ release_1_2 05f242d bank g1000,sag_bank_g1000,signoff,28.3,0,12.2,0,0,,17737
 release_1_2 05f242d top g1000,sag_top_g1000,signoff,22.1,0,10.8,0,0,,19984
 release_1_2 fa4b37e bank g1000,sag_bank_g1000,signoff,25.3,0,14.4,0,0,,17757
 release_1_2 fa4b37e top g1000,sag_top_g1000,signoff,32.9,0,13.1,0,0,,19473
+release_1_3 aedc902,sag_bank,signoff,41.9,0,12.4,0,0,,17610
+release_1_3 aedc902,sag_top,signoff,64.7,0,16.6,0,0,,21256
+release_1_3 aedc902,sag_top_eco1,signoff,63.0,0,16.7,0,0,,107 added
+release_1_3 aedc902,sag_top_b0,signoff,17.5,0,16.7,0,0,,9 added
+release_1_3 aedc902,sag_bank_g1000,signoff,25.3,0,14.4,0,0,,17757
+release_1_3 aedc902,sag_top_g1000,signoff,23.9,0,9.1,0,0,,20863
