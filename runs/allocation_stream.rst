@@ -48,8 +48,8 @@ project's simulator:
      - 15, 15
 
 On the RTL of release 1.2 the reissue came 3 cycles after the end of the
-stream and the moved completion 4 cycles after that, as the fault report
-had it. The chained run failed with six lines in each revision, for
+stream and the moved completion 4 cycles after that. The chained run
+failed with six lines in each revision, for
 example ``request 7301 (tag c85, tracker 86) reissued 3006 cycles after
 its NACK while the directory allocates in every cycle, the limit is 19``.
 The other eleven runs passed.
